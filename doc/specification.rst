@@ -1,0 +1,317 @@
+..
+   ===========================================================================
+   specification.rst  Louise-AQM design specification
+   ===========================================================================
+
+##########################################
+Louise-AQM Specification
+##########################################
+
+1. Design
+=========
+
+Louise-AQM is the admission controller of one traffic-manager slice of a 12.8 Tb/s switch. The slice serves 32
+ingress ports of 100G and buffers packets in a shared memory of 65,536 cells of 256 bytes. For every packet that
+the slice wants to buffer, the block decides whether it is admitted, marked for ECN or dropped, and it tells the
+ingress ports when to pause lossless traffic with PFC XOFF.
+
+The block has two lanes, A and B, one for each egress half of the slice, and a shared part between them. Each
+lane takes one enqueue request and one dequeue update in every cycle of the 850 MHz core clock and answers each
+request six cycles later. Two lanes give 1.7 billion decisions a second, which is line rate for the slice's
+3.2 Tb/s at packets of 216 bytes and up (216 bytes plus 20 bytes of preamble and gap take 1.89 ns at 3.2 Tb/s,
+against 1.18 ns per decision and lane, or 0.59 ns for the pair).
+
+Each lane has three units:
+
+- The queue-state unit keeps, for each of its 256 queues, the enqueue count, the exponentially weighted average
+  occupancy and the 4-bit profile index, and two copies of the dequeue counts, one read by each direction.
+- The WRED unit turns the average into mark and drop events for the packet's color, with piecewise-linear curves
+  whose slopes are powers of two, against a per-lane LFSR value.
+- The threshold unit checks dynamic thresholds at the queue, egress-port and service-pool levels. Each is the
+  free space of the packet's service pool shifted right by a configured alpha.
+
+The shared part holds the ingress accounting (a shared-pool and a headroom counter for each of the 32 ingress
+ports and two lossless groups, four service-pool counters and the headroom-pool counter), the PFC XOFF state,
+the profile table and the configuration port. What is seen at the ports and registers is specified in the
+Louise-AQM Interface document, which this specification does not repeat.
+
+1.1 Admission policy
+--------------------
+
+A lossy packet passes WRED, then the queue, egress-port and pool checks, and is dropped by the first that fails.
+A lossless packet is never dropped by these checks. WRED can only mark it, and its ingress group decides where it
+is charged. While the group's XOFF is clear the packet takes shared-pool space. While XOFF is set it takes
+headroom, and it is dropped only when the group's or the pool's headroom is used up. XOFF is set when the group's
+shared usage reaches its dynamic threshold and cleared only when the usage is below the threshold by the
+hysteresis and the group holds no headroom, so a second pause always starts with the group's full headroom.
+
+Each queue has one average, updated on every request with the weight of the queue's profile. When a request finds
+its queue empty the average restarts at zero before the WRED compare, so a queue that drained while idle is not
+judged by its last burst.
+
+The response carries the service pool and the headroom flag that the packet was charged to. The traffic manager
+keeps both with the packet and returns them with its dequeue update, so every counter is given back exactly what
+it was charged even after the configuration has changed.
+
+2. Clocks and modes
+===================
+
+The block has two functional clocks and a shift clock, listed below.
+
+=========  ====================================  ==========  ======  =======================================
+Clock      Source                                Period      Mode    Registers
+=========  ====================================  ==========  ======  =======================================
+``clk``    port ``clk``                          1,176 ps    func    lanes, counters, profiles, register file
+``aclk``   clock gate on ``clk``, enable         2,352 ps    func    AXI4-Lite slave
+           ``s_axi_aclken``
+``clk``    port ``clk``, every gate forced open  10,000 ps   shift   all, as scan chains
+=========  ====================================  ==========  ======  =======================================
+
+``aclk`` is made by one ICG cell (``u_shared/u_aclk_gate``). ``s_axi_aclken`` gives the phase of ``aclk`` at the
+boundary, as in the ACLKEN convention of AMBA. It is high in the ``clk`` cycle that ends with an ``aclk`` rising
+edge and reaches the gate's enable through buffers only. Because both clocks come from one source, every transfer
+between them is a timed path and needs no synchronizer. The register file learns the phase from a register of
+``s_axi_aclken`` and acts on a command of the slave in the ``clk`` cycle after the ``aclk`` edge that issued it,
+so that the command is stable for a full ``clk`` cycle on either side.
+
+``scan_mode`` forces every clock gate open, the ``aclk`` gate included, and bypasses the reset synchronizer.
+``scan_en`` selects shift and drives the test enable of every clock gate.
+
+3. Pipeline
+===========
+
+3.1 Enqueue path
+----------------
+
+The enqueue path takes six edges from the request's input register to its response, as listed below. Edge 1 is
+the edge at which the request is taken.
+
+=====  ====================================================================================================
+Edge   Enqueue path
+=====  ====================================================================================================
+1      Request registered at the lane edge
+2      Memory read address taken (``u_qs_even`` or ``u_qs_odd`` by queue bit 0, ``u_deq_enq``), profile index
+       read from the 256 queue-index registers
+3      Memory data, profile entry and weight registered, LFSR sampled, shared free pools and XOFF registered in
+       the lane
+4      WRED thresholds, dynamic thresholds, group XOFF and headroom select, egress-port check, forwarding select
+       of the queue state from the three older writes and of the dequeue count from the three latest dequeues
+5      Loop register: state from the previous request when its queue matches, occupancy, average, compares,
+       decision, new count and new average
+6      Memory written from the loop register, response registered to the port, charge sent to the shared part
+=====  ====================================================================================================
+
+Loop 1 is the stage that ends at edge 5. A request reads the memory at edge 2 and misses the writes of the four
+requests before it. The previous request's state is taken from the loop register, and the other three from a
+history of the loop register (the oldest of them writes at the read's own edge, which returns the old word). The
+selection among the three older writes is made one stage early, so the loop stage holds a 2-to-1 select, one
+subtract, the compares and the count and average updates.
+
+The WRED test *r* < (*avg* − ``MIN``) × 2^``SHIFT`` is rewritten as *avg* > ``MIN`` + (*r* >> ``SHIFT``), which is
+computed before the loop stage from the profile entry and the LFSR value. The loop stage then compares the
+average against this sum and against ``MAX``. The queue check compares the occupancy against the precomputed
+threshold less the packet's length.
+
+3.2 Dequeue path
+----------------
+
+The dequeue path is listed below, with edge 1 the edge at which the update is taken.
+
+=====  =========================================================================================
+Edge   Dequeue path
+=====  =========================================================================================
+1      Update registered at the lane edge, sent to the egress-port counter and the shared part
+2      ``u_deq_deq`` read address taken
+3      Data registered
+4      Forwarding select by queue, count plus cells into the dequeue loop register
+5      Both copies (``u_deq_deq`` and ``u_deq_enq``) written from the loop register under the half-word mask
+=====  =========================================================================================
+
+The read misses the writes of the three updates before it. The previous update's count comes from the loop
+register when its queue matches, and the two before from its history, compared by queue. A pattern such as queue
+5, queue 9, queue 5 therefore loses no update. The enqueue path takes the dequeue count of its queue from
+``u_deq_enq`` and from the same three-entry history, so a request sees every dequeue update taken before its own
+edge.
+
+3.3 Loop 2
+----------
+
+Every shared counter adds and subtracts up to four updates in a cycle: both lanes' admitted enqueues, one edge
+after their responses, and both lanes' dequeue updates, one edge after they are taken. The sum is applied at once
+and saturates at 0 and 131,071. The free pools are registered from the counters and registered again at each
+lane, so a decision uses pool usage as held after the edge at which its request was taken. Section 9 derives the overshoot that
+this allows.
+
+4. Memories
+===========
+
+The queue state is held in eight ``fakeregfile_128x64`` macros (1R1W, 128 words of 64 bits, 8.36 x 33.6 um, pins
+on one long edge on M4), four in each lane, each behind the wrapper ``aqm_sram_1r1w``. Their contents are listed
+below.
+
+===============  =====================================================  ============  ============
+Instance         Word *w*                                               Read by       Written by
+===============  =====================================================  ============  ============
+``u_qs_even``    queue 2w: [16:0] enqueue count, [48:17] average        enqueue path  enqueue path
+``u_qs_odd``     queue 2w + 1, as ``u_qs_even``                         enqueue path  enqueue path
+``u_deq_enq``    [16:0] dequeue count of queue 2w, [48:32] of 2w + 1    enqueue path  dequeue path
+``u_deq_deq``    the same dequeue counts                                dequeue path  dequeue path
+===============  =====================================================  ============  ============
+
+The average is 32 bits with 15 fraction bits, so a weight of 2^-15 still moves it. The macros have one Liberty
+view, a typical one, which is used at every corner with a 10% derate, and figures that rest on it are estimates.
+Memory contents cannot be read over AXI, because both read ports are busy in every cycle.
+
+Occupancy is the enqueue count minus the dequeue count modulo 2^17, so a dequeue never writes the enqueue memory.
+A difference above 65,536 can arise only from a dequeue of cells counted before a core reset, which the port
+contract forbids. It is read as an empty queue and the enqueue count is rewritten to the dequeue count.
+
+5. Resets
+=========
+
+5.1 Core reset
+--------------
+
+``rst_n`` is asynchronous and is sampled by a two-flop synchronizer on ``clk``. Every other register is reset
+synchronously while the synchronizer's second stage holds 0, because the ASAP7 scan flops have no asynchronous
+reset. A core reset alone clears the lanes, the counters, the profile table and the registers, and leaves the AXI
+slave running. Both lanes then write zeros to their memories for 128 cycles and raise ready. While the core reset
+or this initialization lasts, the AXI slave holds its ready outputs low, and a transfer already issued ends with
+SLVERR without writing.
+
+The minimum length of ``rst_n`` is three ``clk`` cycles. A low pulse of three cycles spans at least two edges that
+sample it cleanly, which give the second stage one cycle at 0 and so one reset edge. One reset edge clears every
+pipeline register, every counter and the register file's handshake state, because all of them are reset
+synchronously and none holds state across the reset.
+
+5.2 AXI reset
+-------------
+
+``s_axi_aresetn`` is synchronous to ``aclk``, as AXI defines it, and is timed like the other AXI inputs. It clears
+the slave, its held beats and its response at the first ``aclk`` edge at which it is sampled low, so ``BVALID`` and
+``RVALID`` fall at that edge. Its minimum length is one ``aclk`` edge with ``s_axi_aclken`` running. A transfer
+already issued to the register file is executed there one ``clk`` edge later, and its response is dropped. An AXI
+reset alone leaves the configuration and traffic as they were.
+
+6. Test
+=======
+
+The block has full scan in eight chains balanced within 2%, stitched by location after global placement, with
+SDFH scan flops. A chain never ends on the first stage of the reset synchronizer. The scan ports stand in the RTL
+with the outputs tied low until the chains are stitched. Shift runs at 100 MHz.
+
+7. Floorplan
+============
+
+The outline is a rectangle 1.3 times as wide as it is tall, sized for 52% utilization (cells and macros over the
+core area, padding not counted) at the first synthesis, and then fixed. The planning estimate is 150 x 115 um.
+
+Lane A's four macros stand upright at the west edge, two in the north-west corner and two in the south-west, flush
+with the die edges. Each pair stands side by side with at least 10 um between the pins of the outer macro and the
+back of the inner one, and all pins face the lane logic. Lane B mirrors lane A at the east edge. The lane pins sit
+at mid-height of their edge between the macro pairs, on M4 and M6. The PFC XOFF and AXI pins use M5 on the north
+edge, with the configuration logic below them. The clock and reset enter at the south middle, and the scan pins
+sit on the south edge.
+
+The regions are sized by the cell area of their units, not in thirds, so that each starts near the same density.
+The lanes take the strips beside their macros and the shared part the middle, with the process-monitor keep-out
+near its west end. The keep-out is 12 x 12 um, centred one third of the width from the west edge and at half the
+height. It holds no cells or rows and no signal routing of the block on M1 to M3, and supply straps may cross it.
+
+8. Power grid
+=============
+
+The grid has M1 and M2 rails under the rows, straps below M7 where the IR drop requires them, and a mesh on M8 and
+M9 that carries the supply pins. Any M7 strap avoids the reserved M7 tracks. A macro grid reaches the macros' M4
+supply pins. Static IR drop is held to 2% of the supply on each rail with 4 mW per macro. The limit is the block's
+share of the chip's drop, which adds to it.
+
+9. Sizes and margins
+====================
+
+The sizes below follow from the slice and the pipeline.
+
+===============================  ==========  =============================================================
+Size                             Value       Derivation
+===============================  ==========  =============================================================
+Counter width                    17 bits     The buffer holds 65,536 cells, so a count reaches 2^16
+Packet length                    1 to 36     9,216-byte jumbo frames of 256-byte cells
+Queues per lane                  256         16 egress ports of 16 queues, port = queue bits 7 to 4
+Ingress groups                   64          32 ingress ports with two lossless groups
+Average                          17.15       Weights to 2^-15 move the average by one count in 2^15
+Probability                      16 bits     LFSR of 16 bits, PMAX of 16 bits
+Profile entry                    114 bits    Two curves of 17 + 17 + 4 + 16 bits, alpha 4, pool 2
+Pool overshoot                   360 cells   Ten admitted packets of 36 cells not yet seen (section 3.3)
+XOFF reaction in the block       7 edges     Charge at edge 7 of the request, XOFF state at edge 8
+===============================  ==========  =============================================================
+
+A request is decided against pool usage as held after its own edge, which lacks the charges of the packets that
+the two lanes admitted in the five cycles before it. Ten packets of 36 cells, 360 cells in all, can therefore
+overrun a pool or a queue threshold. The pool sizes must leave 360 cells of the buffer unallocated for this.
+
+A lossless packet is charged to headroom from the cycle after its group's XOFF is set. Between a request that
+pushes the group over its threshold and the XOFF output, the block admits at most 11 further packets of the group
+to shared space (the other lane's request in the same cycle and both lanes' requests in the five cycles after,
+396 cells). ``HDRM_GROUP_LIMIT`` must cover the data that the link delivers after the
+pause leaves the chip, and the headroom pool must cover the groups that can pause at once.
+
+10. Manufacturability rules
+===========================
+
+Three rules are added to the kit's rules for this part. They only restrict, so the kit's decks apply unchanged.
+A project script builds them from the installed kit at build time, the flow applies them from the floorplan on,
+and a second script checks them on the routed database.
+
+1. Clock nets above the last buffer level route on M6 and M7 only. A clock net is exempt only when no clock buffer
+   or inverter lies downstream of any of its sinks, tracing through clock gates. The net that feeds the ``aclk``
+   clock gate is therefore bound by the rule.
+2. Every cell with five or more signal pins, the scan flops among them, has one empty site on each side.
+3. One M7 track in four is kept free of the block's wires, vias and pins across the whole block, for the chip's
+   routing.
+
+11. Timing
+==========
+
+Setup is met at the SS corner (0.63 V, 100 C) with 5% OCV on cells and nets, 10% on the typical-only macros and
+28 ps uncertainty, and hold at SS and FF with 8 ps. The port budgets are measured from the mean clock arrival at
+the registers and are listed below.
+
+===========================  ========  ========  ===============================================
+Ports                        Input     Output    Clock
+===========================  ========  ========  ===============================================
+``a_req_*``, ``b_req_*``     470 ps              ``clk``
+``a_deq_*``, ``b_deq_*``     590 ps              ``clk``
+``a_rsp_*``, ``b_rsp_*``               500 ps    ``clk``
+``pfc_xoff``                           640 ps    ``clk``
+``s_axi_*``                  850 ps    850 ps    ``aclk`` (``s_axi_aclken`` on ``clk``, 590 ps)
+Other ports                  590 ps    500 ps    ``clk``
+Scan, shift mode             4 ns      4 ns      ``clk`` at 10 ns
+===========================  ========  ========  ===============================================
+
+The request budget leaves 706 ps less the uncertainty for the input register's setup and the wire from the pin,
+which is why every port is registered at its lane's edge. The main timing risks are loop 1 after the memory's
+218 ps read, loop 2 across the die with the keep-out between lane A and the middle, the profile table's two
+48-to-1 read multiplexers of 114 bits, and the padding around the table's flops.
+
+12. Targets
+===========
+
+The targets below are the specification's limits. Each is measured by the sign-off command or by a project
+script, as stated.
+
+======================================  ================  ===========================================
+Target                                  Limit             Measured by
+======================================  ================  ===========================================
+Clock                                   850 MHz           sign-off timing, both modes
+Setup (SS, 5% OCV, 28 ps)               slack >= 0        sign-off timing
+Hold (SS and FF, 8 ps)                  slack >= 0        sign-off timing
+Decisions per cycle, both lanes         2.0               testbench workload run
+Request to decision                     at most 8 cycles  testbench workload run (6 by design)
+SLVT share                              at most 32%       project script
+Clock insertion delay                   350 ps, 420 ps    project script
+                                        to ``aclk``
+Clock skew                              at most 80 ps     project script
+Static IR drop per rail                 at most 2%        sign-off, 4 mW per macro
+Manufacturability rules                 no violation      project script on the routed database
+Utilization at floorplan                52%               project script
+======================================  ================  ===========================================
