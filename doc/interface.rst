@@ -115,8 +115,8 @@ chip drives ``s_axi_aclken`` from the same divider phase that clocks its AXI mas
 --------------------------
 
 A request taken at edge *t* is answered by a response that is driven after edge *t* + 5 and held for exactly one
-cycle, so every decision returns six cycles after its request. Responses leave in request order. A request is
-taken only while ``a_ready`` is high. Dequeue updates are taken under the same rule, independently of requests.
+cycle, so every decision returns six cycles after its request. Responses leave in request order. The other response outputs are 0 in
+every cycle in which ``a_rsp_valid`` is low. A request is taken only while ``a_ready`` is high. Dequeue updates are taken under the same rule, independently of requests.
 A lane takes one request and one dequeue update in every cycle.
 
 The decision for a request of queue *q*, ingress port *p*, group *pg*, color *c* and *n* cells is made in the
@@ -144,8 +144,9 @@ steps below, with the values defined in section 3.2.
    - A lossless request while *X* is 1: admit, charged to headroom (``hdrm`` = 1), if the group's headroom
      count is below ``HDRM_GROUP_LIMIT`` and the headroom pool's count is below ``HDRM_POOL_SIZE``; otherwise drop
      with reason ``HEADROOM``.
-   - A lossy request: drop with reason ``WRED`` on ``drop_event``, else ``QUEUE``, ``PORT`` or ``POOL`` when that
-     check fails, in that order; otherwise admit.
+   - A lossy request: drop with reason ``WRED`` on ``drop_event``, else ``POOL``, ``QUEUE`` or ``PORT`` when that
+     check fails, in that order; otherwise admit. The pool check comes first because a packet that fails it
+     would otherwise always fail the queue check too.
 
    A lossless packet is never dropped by WRED or by the queue, egress-port and pool checks. An admitted packet
    is marked when ``mark_event`` is set, and an admitted lossless packet also when ``drop_event`` is set. The
@@ -220,10 +221,12 @@ modulo 2^17. Dequeue fields are not checked.
 3.4 PFC XOFF
 ------------
 
-The XOFF state of group 2p+g drives ``pfc_xoff``\ [2p+g]. With *T* = *F*\ (``XOFF_POOL``) >> ``XOFF_ALPHA``, where
-*F* is computed from values as held after edge *e* − 1, the state after edge *e* is set when ``INGRESS_SHARED``
->= *T*, cleared when ``INGRESS_SHARED`` + ``XOFF_HYSTERESIS`` < *T* and ``INGRESS_HEADROOM`` is 0, and held
-otherwise, with both counts and the hysteresis as held after edge *e* − 1. XOFF is therefore not cleared while the
+The XOFF state of group 2p+g drives ``pfc_xoff``\ [2p+g]. Its threshold *T* is a register. After edge *e* it holds
+*F*\ (``XOFF_POOL``) >> ``XOFF_ALPHA``, where *F* is the free pool ``POOL_SIZE`` − ``POOL_USAGE`` clamped at 0 as
+computed at edge *e* − 1 (from values held after edge *e* − 2), and the configuration is as held after edge *e* − 1.
+The XOFF state after edge *e* is set when ``INGRESS_SHARED`` >= *T*, cleared when ``INGRESS_SHARED`` +
+``XOFF_HYSTERESIS`` < *T* and ``INGRESS_HEADROOM`` is 0, and held otherwise, with the counts, the hysteresis and
+*T* as held after edge *e* − 1. XOFF is therefore not cleared while the
 group still holds headroom, so a second pause finds its headroom free.
 
 Decisions use free pools and counts registered a few cycles before the loop stage. A request does not see the
@@ -245,6 +248,10 @@ When ``a_ready`` falls, every request that has no response yet is cancelled and 
 must then discard every packet that the slice holds for the lane and send no dequeue update for them. A dequeue
 update of a packet admitted before the reset is a protocol error, and the block absorbs it: its counters saturate
 at 0 and set their error bits, and a queue whose occupancy would fall below zero is read as empty.
+
+After a core reset the pool sizes are 0, so every XOFF threshold is 0 and every ``pfc_xoff`` bit is set from edge
+*L* + 1 until the pools are configured. Lossless requests are then dropped as ``HEADROOM`` until a headroom limit
+is configured, and lossy ones as ``POOL``.
 
 ``rst_n`` must stay low for at least three ``clk`` cycles. The core reset leaves the AXI slave running. The AXI
 reset leaves configuration, counters and traffic as they were.
@@ -272,7 +279,10 @@ core reset and initialization (every cycle in which either lane's ready is low).
    index of ``NUM_PROFILES`` or more, or a transfer whose execution edge ends a cycle of core reset or
    initialization (a cycle in which either lane's ready is low). Nothing is written then, and a read returns 0.
 
-Byte strobes are honoured: a byte with its strobe low keeps its old value. The AXI reset takes effect at the first
+Byte strobes are honoured: a byte with its strobe low keeps its old value, also for the W1C bits of ``ERRORS``.
+The two low address bits are ignored. A write to a read-only register is SLVERR whatever its strobes, and the
+check of a queue profile index applies to the value after the strobes are merged. ``BRESP``, ``RRESP`` and
+``RDATA`` are defined only while their valid is high. The AXI reset takes effect at the first
 ``aclk`` edge at which ``s_axi_aresetn`` is sampled low. It clears ``BVALID``, ``RVALID``, the ready outputs and
 any beat taken, and needs one such edge with ``s_axi_aclken`` running. A transfer already issued is executed and its
 response is discarded.
@@ -326,8 +336,9 @@ Offset   Contents                                                              R
          difference)                                                           0
 =======  ====================================================================  ===========
 
-The bits of ``ERRORS`` are set one edge after the counter update that saturates, and cleared by writing 1. A set
-in the same edge as a clear wins.
+The bits of ``ERRORS`` are set one edge after the counter update that saturates, or for bits 6 and 7 one edge after
+the response of the request that found the underflow (edge *t* + 6). They are cleared by writing 1. A set in the
+same edge as a clear wins. Offsets 0x18, 0x1C and 0x64 to 0x7C of a profile are not mapped.
 
 =====  =================================================
 Bit    Set when

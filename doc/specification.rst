@@ -283,7 +283,7 @@ Ports                        Input     Output    Clock
 ``a_deq_*``, ``b_deq_*``     590 ps              ``clk``
 ``a_rsp_*``, ``b_rsp_*``               500 ps    ``clk``
 ``pfc_xoff``                           640 ps    ``clk``
-``s_axi_*``                  850 ps    850 ps    ``aclk`` (``s_axi_aclken`` on ``clk``, 590 ps)
+``s_axi_*``                  850 ps    850 ps    ``aclk`` (``s_axi_aclken`` on ``clk``)
 Other ports                  590 ps    500 ps    ``clk``
 Scan, shift mode             4 ns      4 ns      ``clk`` at 10 ns
 ===========================  ========  ========  ===============================================

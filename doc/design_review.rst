@@ -1,0 +1,89 @@
+..
+   ===========================================================================
+   design_review.rst  Findings against the plan and their fixes
+   ===========================================================================
+
+##########################################
+Louise-AQM Design Review
+##########################################
+
+1. Findings
+===========
+
+The plan was read against the requirements by working concrete cases through it: area and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
+hazards. Each finding below names its failing case, its severity, the fix that the specification now carries and
+the testbench run or flow run that covers it. Runs of the testbench are named by their ``+test`` argument.
+
+1.1 First reading
+-----------------
+
+The findings of the first reading are listed below.
+
+====  ================================================  ========  ============================================  ============================
+ID    Failing case                                      Severity  Fix                                           Covered by
+====  ================================================  ========  ============================================  ============================
+R1    A queue moves to a profile with another pool      high      The response carries ``pool``, and the        ``+test=config_change``
+      while 100 cells are buffered. The dequeue, with               dequeue update returns it with ``hdrm``
+      no pool of its own, charges the new pool, which
+      wraps, and the old pool keeps 100 cells
+R2    Dequeues of queue 5, 9, 5: the second read of     high      Dequeue reads are forwarded from every write  ``+test=loops``
+      queue 5 misses the first write, and 4 cells are              that they missed, compared by queue
+      lost
+R3    The shared part fills the middle third at 74 to   high      Regions sized by cell area, lanes about 32    Trial placement run,
+      83% while the lanes sit at 27 to 41%                         um wide and the middle about 85 um            region densities
+R4    Loop 1 in series comes to about 1,196 ps at SS,   high      The memory is written one edge after the      Trial placement run,
+      1,360 ps with the memory written from it                     loop register from a three-entry history;     loop 1 paths
+                                                                   WRED slopes are powers of two
+R5    A core reset in mid-traffic, then the dequeues    high      Occupancy above 65,536 reads as empty and     ``+test=core_reset``
+      of earlier packets: occupancy wraps to 131,022,              rewrites the count; counters saturate at 0
+      a counter wraps and holds XOFF, and a shrunk                 with an error bit; free pools are clamped
+      pool reads as 126,072 cells free
+R6    The AXI slave answers SLVERR during a core        medium    The AXI ready outputs stay low during a core  ``+test=axi``
+      reset, which completes handshakes while the                  reset and initialization
+      logic behind the port is in reset
+R7    A two-flop synchronizer on the AXI reset keeps    medium    ``s_axi_aresetn`` is synchronous to ``aclk``  ``+test=axi``,
+      BVALID and RVALID high for two edges, and never              and timed; one ``aclk`` edge is its minimum   ``+test=resets``
+      acts with ``s_axi_aclken`` stopped
+R8    A core reset drops up to six accepted requests    medium    Every request without a response is           ``+test=core_reset``
+      per lane, and an in-order traffic manager then               cancelled when ready falls
+      shifts every later decision
+R9    Ingress accounting needs 16,000 to 22,000 cells,  medium    The plan carries 18,000 cells and             Trial synthesis run,
+      not 10,000                                                   ``NUM_PROFILES`` follows the measured count   cells per unit
+R10   A WRED threshold with a multiplier takes about    medium    Power-of-two slopes turn the inversion into   Trial placement run,
+      1,200 ps in one stage                                        a shift                                       WRED stage paths
+R11   One average updated with three colors' weights    low       One EWMA weight per profile                   ``+test=colors``
+      jumps from 39 to about 1,020 on one red packet
+R12   The lane ready named ``a_req_ready`` falls under  low       ``a_ready`` and ``b_ready`` stand outside     Early sign-off run
+      the request group's input budget                             the groups, held to 500 ps
+====  ================================================  ========  ============================================  ============================
+
+1.2 Second reading
+------------------
+
+The second reading found the cases below, each of which held for the plan.
+
+====  ================================================  ========  ============================================  ============================
+ID    Failing case                                      Severity  Fix                                           Covered by
+====  ================================================  ========  ============================================  ============================
+S1    XOFF clears at 949 shared cells while the         high      XOFF clears only below the hysteresis with    ``+test=xoff``
+      group's 200 cells of headroom are still held,                the group's headroom count at 0
+      so the next pause finds no headroom
+S2    Lossless packets are dropped by the queue         high      Lossless packets are never dropped by WRED    ``+test=xoff``
+      threshold and WRED while no group reaches its                or the queue, port and pool checks; the
+      XOFF threshold                                               group's XOFF selects shared pool or
+                                                                   headroom, and only exhausted headroom drops
+S3    After a core reset the pool counter restarts at   medium    The traffic manager discards the slice's      ``+test=core_reset``
+      0 while 50,000 cells are still stored, and old               packets when ready falls and sends no
+      dequeues then cancel new charges                             dequeue update for them
+S4    A queue's average stays at 4,000 after it         medium    An empty queue restarts its average at 0      ``+test=colors``
+      drains, so about 710 red packets to the empty                before the WRED compare
+      queue are dropped
+S5    An AXI transfer accepted just before a core       medium    The slave keeps its state through a core      ``+test=axi``
+      reset has no defined completion, and the master              reset and completes every transfer; one
+      can hang                                                     whose execution falls in the reset is
+                                                                   SLVERR and writes nothing
+S6    The clock-layer rule exempts every net that       high      A net is exempt only when no clock buffer     Rule checker on the routed
+      drives a clock-gate pin, so the trunk into the               lies downstream of its sinks, through clock   database
+      ``aclk`` gate may route on M3                                gates, in the router setup and the checker
+====  ================================================  ========  ============================================  ============================
