@@ -1,0 +1,47 @@
+# =============================================================================
+# louise_aqm.toml  Sign-off configuration of the flat block
+# =============================================================================
+
+include = "signoff/louise_aqm.limits.toml"
+design  = "design.json"
+
+# -----------------------------------------------------------------------------
+# Files from the flow
+# -----------------------------------------------------------------------------
+[files]
+synth = "build/louise_aqm/synth/louise_aqm.v"
+def   = "build/louise_aqm/final/louise_aqm.def"
+gds   = "build/louise_aqm/final/louise_aqm.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan and crossings
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous core reset into the two-flop synchronizer"
