@@ -20,25 +20,67 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "s_axi_aresetn", "active": "low", "sync": true}
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "louise_aqm_tb",
-    "files": ["model/fakeregfile_128x64.sv", "model/aqm_model_pkg.sv", "tb/louise_aqm_tb.sv"],
+    "files": [
+      "model/fakeregfile_128x64.sv",
+      "model/aqm_model_pkg.sv",
+      "tb/louise_aqm_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=ordering",
+      "+test=config",
+      "+test=core_reset",
+      "+test=axi",
+      "+test=resets",
+      "+test=resets +random_start +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets +random_start +together +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=fields",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +random_start +verilator+rand+reset+2 +verilator+seed+3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/aqm_model_pkg.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/louise_aqm/setup.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_decisions_per_cycle", "claimed": 2.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/louise_aqm/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_decisions_per_cycle",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
