@@ -493,8 +493,8 @@ module aqm_lane
       rsp_admit       <= loop_admit;
       rsp_mark        <= loop_mark;
       rsp_hdrm        <= loop_hdrm;
-      rsp_pool        <= loop_pool;
-      rsp_reason      <= loop_reason;
+      rsp_pool        <= loop_valid ? loop_pool : 2'd0;
+      rsp_reason      <= loop_valid ? loop_reason : 3'd0;
       enq_lossless    <= loop_lossless;
       enq_group       <= loop_group;
       enq_cells       <= loop_cells;
