@@ -32,6 +32,16 @@ name  = "fakeregfile_128x64"
 model = ["model/fakeregfile_128x64.sv"]
 
 # -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# The workload run's measured window, with a request and a dequeue update on
+# both lanes in every cycle
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# -----------------------------------------------------------------------------
 # Scan and crossings
 # -----------------------------------------------------------------------------
 [[inserted]]
