@@ -23,11 +23,11 @@ The findings of the first reading are listed below.
 ====  ================================================  ========  ============================================  ============================
 ID    Failing case                                      Severity  Fix                                           Covered by
 ====  ================================================  ========  ============================================  ============================
-R1    A queue moves to a profile with another pool      high      The response carries ``pool``, and the        ``+test=config_change``
+R1    A queue moves to a profile with another pool      high      The response carries ``pool``, and the        ``+test=config``
       while 100 cells are buffered. The dequeue, with               dequeue update returns it with ``hdrm``
       no pool of its own, charges the new pool, which
       wraps, and the old pool keeps 100 cells
-R2    Dequeues of queue 5, 9, 5: the second read of     high      Dequeue reads are forwarded from every write  ``+test=loops``
+R2    Dequeues of queue 5, 9, 5: the second read of     high      Dequeue reads are forwarded from every write  ``+test=ordering``
       queue 5 misses the first write, and 4 cells are              that they missed, compared by queue
       lost
 R3    The shared part fills the middle third at 74 to   high      Regions sized by cell area, lanes about 32    Trial placement run,
@@ -52,7 +52,7 @@ R9    Ingress accounting needs 16,000 to 22,000 cells,  medium    The plan carri
       not 10,000                                                   ``NUM_PROFILES`` follows the measured count   cells per unit
 R10   A WRED threshold with a multiplier takes about    medium    Power-of-two slopes turn the inversion into   Trial placement run,
       1,200 ps in one stage                                        a shift                                       WRED stage paths
-R11   One average updated with three colors' weights    low       One EWMA weight per profile                   ``+test=colors``
+R11   One average updated with three colors' weights    low       One EWMA weight per profile                   ``+test=axi``
       jumps from 39 to about 1,020 on one red packet
 R12   The lane ready named ``a_req_ready`` falls under  low       ``a_ready`` and ``b_ready`` stand outside     Early sign-off run
       the request group's input budget                             the groups, held to 500 ps
@@ -66,17 +66,17 @@ The second reading found the cases below, each of which held for the plan.
 ====  ================================================  ========  ============================================  ============================
 ID    Failing case                                      Severity  Fix                                           Covered by
 ====  ================================================  ========  ============================================  ============================
-S1    XOFF clears at 949 shared cells while the         high      XOFF clears only below the hysteresis with    ``+test=xoff``
+S1    XOFF clears at 949 shared cells while the         high      XOFF clears only below the hysteresis with    ``+test=fields``
       group's 200 cells of headroom are still held,                the group's headroom count at 0
       so the next pause finds no headroom
-S2    Lossless packets are dropped by the queue         high      Lossless packets are never dropped by WRED    ``+test=xoff``
+S2    Lossless packets are dropped by the queue         high      Lossless packets are never dropped by WRED    ``+test=fields``
       threshold and WRED while no group reaches its                or the queue, port and pool checks; the
       XOFF threshold                                               group's XOFF selects shared pool or
                                                                    headroom, and only exhausted headroom drops
 S3    After a core reset the pool counter restarts at   medium    The traffic manager discards the slice's      ``+test=core_reset``
       0 while 50,000 cells are still stored, and old               packets when ready falls and sends no
       dequeues then cancel new charges                             dequeue update for them
-S4    A queue's average stays at 4,000 after it         medium    An empty queue restarts its average at 0      ``+test=colors``
+S4    A queue's average stays at 4,000 after it         medium    An empty queue restarts its average at 0      ``+test=fields``
       drains, so about 710 red packets to the empty                before the WRED compare
       queue are dropped
 S5    An AXI transfer accepted just before a core       medium    The slave keeps its state through a core      ``+test=axi``
@@ -86,4 +86,24 @@ S5    An AXI transfer accepted just before a core       medium    The slave keep
 S6    The clock-layer rule exempts every net that       high      A net is exempt only when no clock buffer     Rule checker on the routed
       drives a clock-gate pin, so the trunk into the               lies downstream of its sinks, through clock   database
       ``aclk`` gate may route on M3                                gates, in the router setup and the checker
+====  ================================================  ========  ============================================  ============================
+
+1.3 Found during design
+-----------------------
+
+The faults below were found while the RTL and its model were written and placed.
+
+====  ================================================  ========  ============================================  ============================
+ID    Failing case                                      Severity  Fix                                           Covered by
+====  ================================================  ========  ============================================  ============================
+D1    A lossy packet of 30 cells with 20 cells free:    low       The pool check comes before the queue check,  ``+test=fields``,
+      the queue check (occ + n > F >> alpha) always                so ``POOL`` is reported                       ``+test=random``
+      fails first, so reason ``POOL`` can never occur
+D2    The AXI ready outputs were gated by the lanes'    medium    The shared part keeps its own copy of the     Trial placement run,
+      ready registers at the west and east edges,                  129-edge initialization count                 ``+test=axi``
+      35 to 50 ps short of the 850 ps output budget
+D3    The XOFF threshold was a subtract, a select and   medium    The threshold is a register fed by the        Trial placement run,
+      a shift in front of 64 compares, 258 ps short                free-pool register                            ``+test=fields``
+D4    Response pool and reason kept stale values in     low       Both are 0 in every cycle without a           Every run (all fields
+      cycles without a response                                    response                                      compared in every cycle)
 ====  ================================================  ========  ============================================  ============================
