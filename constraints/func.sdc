@@ -116,13 +116,15 @@ set_output_delay {*}$outside -min   0 $scan_outputs
 # Reset
 # -----------------------------------------------------------------------------
 
-# rst_n is asynchronous and reaches only the two-stage synchronizer. Its
-# recovery check is replaced by a bound of one clk period from the outside clock
-# edge, without the tree's latency at the synchronizer, and its removal check
-# is dropped.
 set reset [get_ports rst_n]
 
 set_input_delay  {*}$outside -max 590 $reset
 set_input_delay  {*}$outside -min   0 $reset
+
+# rst_n is asynchronous and reaches only the two-stage synchronizer. Its
+# recovery check is replaced by a bound of one clk period from the outside
+# clock edge, without the tree's latency at the synchronizer.
 set_max_delay    1176 -ignore_clock_latency -from $reset
+# The removal check of the asynchronous reset has no meaning at the
+# synchronizer, which samples it like data.
 set_false_path   -hold                      -from $reset

@@ -63,11 +63,12 @@ set_output_delay {*}$outside -min    0 $outputs
 # Reset
 # -----------------------------------------------------------------------------
 
-# rst_n is asynchronous and reaches only the two-stage synchronizer. Its
-# recovery check is replaced by a bound of one clk period from the outside clock
-# edge, without the tree's latency at the synchronizer, and its removal check
-# is dropped.
 set reset [get_ports rst_n]
 
+# rst_n is asynchronous and held steady while the chains shift. Scan mode
+# bypasses the synchronizer, so it keeps a bound of one shift period from the
+# outside clock edge rather than a recovery check.
 set_max_delay    10000 -ignore_clock_latency -from $reset
+# The tester changes rst_n only between shift loads, so the removal check of
+# the asynchronous reset is dropped.
 set_false_path   -hold                       -from $reset
