@@ -245,6 +245,10 @@ Pool overshoot                   360 cells   Ten admitted packets of 36 cells no
 XOFF reaction in the block       7 edges     Charge at edge 7 of the request, XOFF state at edge 8
 ===============================  ==========  =============================================================
 
+``NUM_PROFILES`` is 8. The first synthesis measured 81,587 cells at 16 profiles and 69,141 at 8, against the plan's
+50,000, because ingress accounting came to 28,500 cells and the table to 1,560 cells a profile. Eight is the
+value nearest the plan and the lowest that the requirements accept (Louise-AQM Runs, run 01).
+
 A request is decided against pool usage as held after its own edge, which lacks the charges of the packets that
 the two lanes admitted in the five cycles before it. Ten packets of 36 cells, 360 cells in all, can therefore
 overrun a pool or a queue threshold. The pool sizes must leave 360 cells of the buffer unallocated for this.
@@ -293,7 +297,35 @@ which is why every port is registered at its lane's edge. The main timing risks 
 218 ps read, loop 2 across the die with the keep-out between lane A and the middle, the profile table's two
 48-to-1 read multiplexers of 114 bits, and the padding around the table's flops.
 
-12. Targets
+12. Verification
+================
+
+The self-checking testbench compares every output of the block with the reference model after every edge, from
+the first reset on, and checks the port rules itself. Its twelve runs are listed below. The workload run
+measures the throughput and latency and gives the activity for power.
+
+=============================================  ===================================================================
+Run                                            Covers
+=============================================  ===================================================================
+``+test=workload``                             A request and a dequeue update on both lanes in every cycle, mixed
+                                               traffic with XOFF and headroom, decisions per cycle and latency
+``+test=ordering``                             Back-to-back requests to one queue, dequeues A-B-A, A-B-C-A, A-A and
+                                               round robin, enqueue and dequeue at one edge, queues sharing a word
+``+test=config``                               Register map, strobes, SLVERR cases, profile, pool and alpha changes
+                                               while packets are buffered, every counter back to zero
+``+test=core_reset``                           Core reset in mid-traffic, stray dequeues, a pool shrunk below its
+                                               usage, a reset with a full buffer
+``+test=axi``                                  Access during and right after a core reset, a transfer taken just
+                                               before one, AXI reset with BVALID or RVALID high, mixed colors
+``+test=resets``, three variants               Each reset alone and both together at their minimum length, swept
+                                               over the cycles of a transfer, two of them from a random start state
+``+test=fields``                               Illegal lengths and colors, field extremes, counters at 0 and full
+                                               scale, XOFF hysteresis and two pauses, lossless never dropped, a
+                                               burst, an idle period and a single packet
+``+test=random``, three seeds                  Random configuration, traffic, AXI operations and resets
+=============================================  ===================================================================
+
+13. Targets
 ===========
 
 The targets below are the specification's limits. Each is measured by the sign-off command or by a project
