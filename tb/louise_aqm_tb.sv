@@ -1025,6 +1025,344 @@ package louise_aqm_tb_pkg;
     endtask
 
     // ========================================================================
+    // Register sweeps
+    // ========================================================================
+
+    // waits until every queued transfer has been answered
+    task axi_settle(int limit = 100000);
+      int n = 0;
+      while (write_queue.size() + read_queue.size() > 0 || wr_id >= 0 || rd_id >= 0) begin
+        tick();
+        if (++n > limit) begin
+          fail($sformatf("AXI transfers not completed after %0d cycles", limit));
+          finish_fail();
+        end
+      end
+    endtask
+
+    function void shuffle_words(ref logic [15:0] words [$]);
+      for (int i = words.size() - 1; i > 0; i--) begin
+        int          j    = $urandom % (i + 1);
+        logic [15:0] word = words[i];
+        words[i] = words[j];
+        words[j] = word;
+      end
+    endfunction
+
+    function void add_page(ref logic [15:0] words [$], input logic [15:0] first, input int count);
+      for (int i = 0; i < count; i++) words.push_back(first + 16'(4 * i));
+    endfunction
+
+    // Every word is written and then read, both in random order and with
+    // random low address bits. Pass 0 writes random data, pass 1 its
+    // complement, so that each bit takes both values with full strobes. Later
+    // passes use random data and strobes.
+    task sweep_words(logic [15:0] words [$], int passes, bit profile_indexes = 0, int first_pass = 0);
+      logic [31:0] first_data [logic [15:0]];
+      for (int pass = first_pass; pass < first_pass + passes; pass++) begin
+        shuffle_words(words);
+        foreach (words[i]) begin
+          logic [31:0] data   = $urandom;
+          logic [3:0]  strobe = 4'hF;
+          if (pass == 0) first_data[words[i]] = data;
+          else if (pass == 1) data = ~first_data[words[i]];
+          else strobe = chance(25) ? 4'hF : 4'($urandom);
+          // legal queue profile indexes in the first two passes
+          if (profile_indexes && pass < 2) data[3:0] = 4'(data[3:0] % PROFILES);
+          void'(axi_push(1, words[i] | 16'($urandom % 4), data, strobe));
+          if (write_queue.size() > 256) axi_settle();
+        end
+        axi_settle();
+        shuffle_words(words);
+        foreach (words[i]) begin
+          void'(axi_push(0, words[i] | 16'($urandom % 4), 0, 0));
+          if (read_queue.size() > 256) axi_settle();
+        end
+        axi_settle();
+      end
+    endtask
+
+    task read_words(logic [15:0] words [$]);
+      foreach (words[i]) begin
+        void'(axi_push(0, words[i], 0, 0));
+        if (read_queue.size() > 256) axi_settle();
+      end
+      axi_settle();
+    endtask
+
+    // words that differ from a mapped word in one address bit
+    function void add_neighbours(ref logic [15:0] words [$]);
+      logic [15:0] bases [$] = '{16'h0000, 16'h0004, 16'h0008, 16'h000C, 16'h0010, 16'h001C, 16'h0020, 16'h0024,
+                                 16'h0028, 16'h002C, 16'h0030, 16'h0100, 16'h010C, 16'h0110, 16'h0200, 16'h02FC,
+                                 16'h0300, 16'h03FC, 16'h0400, 16'h047C, 16'h0500, 16'h0504, 16'h1000, 16'h13FC,
+                                 16'h1400, 16'h17FC, 16'h2000, 16'h2014, 16'h2020, 16'h2054, 16'h2060, 16'h2380,
+                                 16'h23D4, 16'h23E0};
+      bit seen [logic [15:0]];
+      foreach (bases[i])
+        for (int b = 2; b < 16; b++) begin
+          logic [15:0] word = bases[i] ^ (16'd1 << b);
+          // the swept pages hold the rest
+          if (word < 16'h0600 || (word >= A_QUEUE_PROFILE_A && word < 16'h1800) ||
+              (word >= A_PROFILE && word < A_PROFILE + 16'h0800)) continue;
+          if (!seen.exists(word)) begin
+            seen[word] = 1;
+            words.push_back(word);
+          end
+        end
+    endfunction
+
+    // Entry by entry, every word is written with random data and strobes and
+    // the whole entry and its weight are read after each write, so that a
+    // write that reaches the wrong word or bit of the entry shows.
+    task sweep_entries();
+      int entries [$];
+      for (int e = 0; e < 3 * PROFILES; e++) entries.push_back(e);
+      for (int i = entries.size() - 1; i > 0; i--) begin
+        int j = $urandom % (i + 1);
+        int e = entries[i];
+        entries[i] = entries[j];
+        entries[j] = e;
+      end
+      foreach (entries[n]) begin
+        int          profile = entries[n] / 3;
+        int          color   = entries[n] % 3;
+        logic [15:0] words [$];
+        for (int w = 0; w < 6; w++) words.push_back(entry_address(profile, color, 4 * w));
+        words.push_back(A_PROFILE + 16'(profile * 'h80 + 'h60));
+        shuffle_words(words);
+        foreach (words[i]) begin
+          void'(axi_push(1, words[i], $urandom, chance(25) ? 4'hF : 4'($urandom)));
+          foreach (words[k]) void'(axi_push(0, words[k], 0, 0));
+          axi_settle();
+        end
+      end
+    endtask
+
+    // the configuration, queue profile and profile pages, mapped words and holes
+    task sweep_register_map();
+      logic [15:0] low [$];
+      logic [15:0] queues [$];
+      logic [15:0] profiles [$];
+      logic [15:0] absent [$];
+      logic [15:0] neighbours [$];
+
+      add_page(low, 16'h0000, 384);
+      add_page(queues, A_QUEUE_PROFILE_A, 512);
+      add_page(profiles, A_PROFILE, 32 * PROFILES);
+      add_page(absent, A_PROFILE + 16'(PROFILES * 'h80), 32 * (16 - PROFILES));
+      add_neighbours(neighbours);
+
+      read_words(profiles);
+      sweep_words(low, 1);
+      sweep_words(queues, 2, 1);
+      shuffle_words(queues);
+      queues = queues[0:63];
+      sweep_words(queues, 1, 1, 2);
+      sweep_words(profiles, 2);
+      sweep_entries();
+      sweep_words(absent, 1);
+      sweep_words(neighbours, 1);
+
+      // weights again, after the writes to every other page
+      for (int p = 0; p < 16; p++) void'(axi_push(0, A_PROFILE + 16'(p * 'h80 + 'h60), 0, 0));
+      axi_settle();
+
+      // reset values
+      core_reset(3);
+      wait_ready();
+      read_words(low);
+      read_words(profiles);
+    endtask
+
+    // ========================================================================
+    // Weights seen by the average
+    // ========================================================================
+
+    // The mark probability follows the average closely (PMAX at full scale,
+    // MIN 0, SHIFT 9), so every weight leaves its own mark pattern.
+    task weight_bursts();
+      int queue_of [2] = '{8'h3A, 8'hC5};
+
+      for (int l = 0; l < 2; l++) manual[l] = 1;
+      set_pool(0, 100000);
+      for (int p = 0; p < PROFILES; p++) begin
+        set_entry(p, 0, 0, 'h1FFFF, 'h1FFFF, 'h1FFFF, 'hFFFF, 0, 9, 0, 0, 0);
+        set_weight(p, rand_range(0, 9));
+      end
+      for (int round = 0; round < PROFILES / 2; round++) begin
+        int marked_before = marked;
+        for (int l = 0; l < 2; l++) set_queue_profile(l, queue_of[l], 2 * round + l);
+        run(2);
+
+        // fill to about 120 cells, then hold the occupancy there
+        for (int i = 0; i < 240; i++) begin
+          for (int l = 0; l < 2; l++) begin
+            put_req(l, queue_of[l], (i < 25) ? 4 : rand_range(2, 6), R_NONE);
+            if (i >= 31) void'(put_deq(l, queue_of[l]));
+          end
+          tick();
+        end
+        run(LATENCY + 2);
+        if (marked == marked_before || marked - marked_before == 480)
+          fail($sformatf("weight round %0d: %0d of 480 packets marked", round, marked - marked_before));
+        empty_queue(queue_of[0]);
+        empty_queue(queue_of[1]);
+        run(4);
+      end
+      for (int l = 0; l < 2; l++) manual[l] = 0;
+      drain_and_check();
+    endtask
+
+    // ========================================================================
+    // Counter climbs
+    // ========================================================================
+
+    int          poll_step;
+
+    // one counter read whenever the read channel is idle, compared by the model
+    function void poll_counters(int g, bit headroom);
+      logic [15:0] counter = headroom ? A_INGRESS_HEADROOM : A_INGRESS_SHARED;
+      logic [15:0] addr;
+      if (read_queue.size() > 0 || rd_id >= 0) return;
+      case (poll_step % 8)
+        0, 3:    addr = counter + 16'(4 * g);
+        1:       addr = counter + 16'(4 * ((g + 63) % 64));
+        2:       addr = A_ERRORS;
+        4:       addr = headroom ? A_HDRM_POOL_USAGE : A_POOL_USAGE + 16'(4 * (g % 3));
+        5:       addr = A_PORT_COUNT_A + 16'(4 * (g % 16));
+        6:       addr = A_PORT_COUNT_B + 16'(4 * (g % 16));
+        default: addr = (g < 32) ? A_XOFF_LOW : A_XOFF_HIGH;
+      endcase
+      poll_step++;
+      void'(axi_push(0, addr, 0, 0));
+    endfunction
+
+    function void deq_oldest(int l);
+      deq_drv[l] = buffered[l].pop_front();
+      deq_hold[l] = deq_drv[l];
+      deq_from_buffer[l] = 1;
+    endfunction
+
+    // Each group in turn takes about target cells of 36-cell lossless packets
+    // from both lanes and gives them back while the next group climbs.
+    task climb_groups(bit headroom, int target);
+      int per_lane = (target + 71) / 72;
+      int peak [64] = '{default: 0};
+
+      for (int l = 0; l < 2; l++) manual[l] = 1;
+      poll_step = 0;
+      wr(A_ERRORS, 'hFF);
+      for (int c = 0; c < 3; c++) set_entry(0, c, 'h1FFFF, 'h1FFFF, 'h1FFFF, 'h1FFFF, 0, 0, 0, 0, 0, 0);
+      set_pool(3, headroom ? 0 : FULL_SCALE);
+      set_shared(FULL_SCALE, headroom ? target - 200 : 0, 0, 3, 0, 0);
+      run(8);
+
+      for (int g = 0; g < 64; g++) begin
+        if (!headroom) set_entry_control(0, 0, 0, 0, 0, g % 3);
+        for (int i = 0; i < per_lane; i++) begin
+          for (int l = 0; l < 2; l++) begin
+            put_req(l, 8'(16 * (g % 16) + 4 * l + g / 16), 36, headroom ? NO_EXPECT : R_NONE, 1, g / 2, g[0]);
+            if (buffered[l].size() > per_lane) deq_oldest(l);
+          end
+          poll_counters(g, headroom);
+          tick();
+          for (int h = (g > 0) ? g - 1 : 0; h <= g; h++) begin
+            int count = headroom ? model.ingress_headroom(h) : model.ingress_shared(h);
+            if (count > peak[h]) peak[h] = count;
+          end
+        end
+      end
+      while (buffered[0].size() + buffered[1].size() + pending[0].size() + pending[1].size() > 0) begin
+        int count;
+        for (int l = 0; l < 2; l++) if (buffered[l].size() > 0) deq_oldest(l);
+        poll_counters(63, headroom);
+        tick();
+        count = headroom ? model.ingress_headroom(63) : model.ingress_shared(63);
+        if (count > peak[63]) peak[63] = count;
+      end
+      foreach (peak[g])
+        if (peak[g] <= 65536 + 128)
+          fail($sformatf("group %0d climbed to %0d cells only", g, peak[g]));
+      run(4);
+      axi_settle();
+      for (int l = 0; l < 2; l++) manual[l] = 0;
+    endtask
+
+    // ========================================================================
+    // XOFF hysteresis probes
+    // ========================================================================
+
+    // lossless packets that raise the shared count of every group by the same amount
+    task fill_groups(int cells);
+      int left [64];
+      bit busy = 1;
+      foreach (left[g]) left[g] = cells;
+      while (busy) begin
+        busy = 0;
+        for (int l = 0; l < 2; l++)
+          for (int g = l; g < 64; g += 2)
+            if (left[g] > 0) begin
+              int n = (left[g] > 36) ? 36 : left[g];
+              put_req(l, g, n, R_NONE, 1, g / 2, g[0]);
+              left[g] -= n;
+              busy = 1;
+              break;
+            end
+        if (busy) tick();
+      end
+      run(LATENCY + 4);
+    endtask
+
+    // For each bit k of shared + hysteresis, the threshold is placed where that
+    // bit alone decides between holding and clearing XOFF: T = S with bit k
+    // set, T = S + 1 with bit k clear. T goes to 0 first so that every group
+    // starts paused.
+    task xoff_probes(int level);
+      for (int k = 0; k < 18; k++)
+        for (int polarity = 0; polarity < 2; polarity++) begin
+          int sum, threshold;
+          if (k == 17 && polarity) begin
+            // a sum of 2^17 or more holds whatever the threshold
+            if (level == 0) continue;
+            sum = rand_range(FULL_SCALE + 1, level + FULL_SCALE);
+            threshold = FULL_SCALE;
+          end else begin
+            do begin
+              sum = rand_range(level + 1, FULL_SCALE - 1);
+              if (polarity) sum |= (1 << k);
+              else sum &= ~(1 << k);
+            end while (sum <= level || sum >= FULL_SCALE);
+            threshold = polarity ? sum : sum + 1;
+          end
+          set_pool(3, 0);
+          wr(A_XOFF_HYSTERESIS, sum - level);
+          if (seen_xoff !== '1) fail($sformatf("pfc_xoff 0x%016h with a threshold of 0", seen_xoff));
+          set_pool(3, threshold);
+          run(6);
+          if (seen_xoff !== (polarity ? '1 : '0))
+            fail($sformatf("pfc_xoff 0x%016h with shared %0d, hysteresis %0d and threshold %0d", seen_xoff, level,
+                           sum - level, threshold));
+        end
+    endtask
+
+    task test_xoff_hysteresis();
+      int levels [3] = '{0, 'h1555, 'h2AAA};
+      for (int l = 0; l < 2; l++) manual[l] = 1;
+      for (int c = 0; c < 3; c++) set_entry(0, c, 'h1FFFF, 'h1FFFF, 'h1FFFF, 'h1FFFF, 0, 0, 0, 0, 0, 0);
+      set_shared(1000, 1000, 0, 3, 0, 0);
+      for (int i = 0; i < 3; i++) begin
+        set_pool(3, FULL_SCALE);
+        wr(A_XOFF_HYSTERESIS, 0);
+        run(6);
+        if (i > 0) fill_groups(levels[i] - levels[i - 1]);
+        xoff_probes(levels[i]);
+      end
+      set_pool(3, FULL_SCALE);
+      for (int l = 0; l < 2; l++) manual[l] = 0;
+      drain_and_check();
+    endtask
+
+    // ========================================================================
     // Test: workload
     // ========================================================================
 
@@ -1260,6 +1598,9 @@ package louise_aqm_tb_pkg;
       expect_read(A_QUEUE_PROFILE_B + 16'h03FC, PROFILES - 1);
       wr(A_QUEUE_PROFILE_B + 16'h03FC, 0);
 
+      sweep_register_map();
+      weight_bursts();
+
       // configuration changes while packets are buffered
       config_standard();
       for (int l = 0; l < 2; l++) begin
@@ -1375,6 +1716,10 @@ package louise_aqm_tb_pkg;
       config_standard();
       for (int l = 0; l < 2; l++) traffic_realistic(l);
       run(200);
+      drain_and_check();
+
+      // headroom count of every group past 2^16 and back
+      climb_groups(1, 66000);
       drain_and_check();
     endtask
 
@@ -1724,6 +2069,13 @@ package louise_aqm_tb_pkg;
       expect_read(A_POOL_USAGE, FULL_SCALE);
       for (int l = 0; l < 2; l++) manual[l] = 0;
       drain_and_check();
+
+      // XOFF hysteresis at large values
+      test_xoff_hysteresis();
+
+      // shared count of every group past 2^16 and back
+      climb_groups(0, 66000);
+      drain_and_check();
     endtask
 
     // ========================================================================
@@ -1817,7 +2169,7 @@ package louise_aqm_tb_pkg;
       void'($urandom(seed));
 
       model         = new(PROFILES);
-      max_cycles    = 30000;
+      max_cycles    = 300000;
       edge_no       = 0;
       error_count   = 0;
       lanes_enabled = 0;
