@@ -32,10 +32,12 @@ Port                Dir    Bits   Function
 ``scan_mode``       in     1      Test mode: forces every clock gate open, bypasses the reset synchronizer
 ``scan_en``         in     1      Scan shift enable, also the test enable of every clock gate
 ``scan_in[7:0]``    in     8      Scan chain inputs
-``scan_out[7:0]``   out    8      Scan chain outputs (low in functional mode)
+``scan_out[7:0]``   out    8      Scan chain outputs, not specified in functional mode
 ==================  =====  =====  ==================================================================
 
-``scan_mode`` and ``scan_en`` must be low in functional operation.
+``scan_mode`` and ``scan_en`` must be low in functional operation. The RTL ties ``scan_out`` low, and the
+scan-inserted netlist drives it from the last register of each chain, so its value in functional mode is not
+specified.
 
 1.2 Lane ports
 --------------
