@@ -69,7 +69,8 @@ close $channel
 read_sdc -read_dir /opt/signoff $synth_sdc
 
 # ----- build ----------------------------------------------------------------
-synthesize -effort medium
+# The inner stages guide the equivalence check and leave the netlist as it is
+synthesize -effort medium -stages $out_dir/stages
 
 write_netlist -flat -paths $out_dir/louise_aqm.v
 report_results             > $out_dir/results.rpt
