@@ -12,6 +12,8 @@ BLOCK_DIR   ?= flow/$(DESIGN)
 LIB         := flow/lib
 PLATFORM    := $(FLOW_HOME)/platforms/asap7
 PYTHON      ?= python3
+PYTHON_EXE  ?= python3
+FINAL        = $(BUILD)/final
 
 # ----- stub design ----------------------------------------------------------
 # STUB=1 runs the flow on a design of the same ports and macros under
@@ -23,6 +25,7 @@ BUILD       := build/flow/stub_run
 endif
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+CLOCK_PORTS = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_JSON))
 RTL_INCS  = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get("inc", [])))' $(DESIGN_JSON))
 
 export BLOCK_DIR
@@ -33,8 +36,10 @@ export NETLIST   := $(BUILD)/01_synth.v
 
 COMMON := $(LIB)/common.tcl $(BLOCK_DIR)/setup.tcl $(SDC)
 
-.PHONY: all synth rules floorplan scan power global_place place ci-flow check-floorplan check-rules versions clean FORCE
-all: place
+.PHONY: all synth rules floorplan scan power global_place place cts global_route route final eco \
+        ci-flow check-floorplan check-rules check-slvt check-utilization check-clock check-scan checks \
+        check-spoiled views signoff-layout versions clean FORCE
+all: eco
 
 synth:        $(BUILD)/01_synth.v
 rules:        $(BUILD)/rules.tcl
@@ -43,6 +48,22 @@ scan:         $(BUILD)/03_scan.odb
 power:        $(BUILD)/04_power.odb
 global_place: $(BUILD)/05_global_place.odb
 place:        $(BUILD)/06_detail_place.odb
+cts:          $(BUILD)/07_cts.odb
+global_route: $(BUILD)/08_grt.odb
+route:        $(BUILD)/09_route.odb
+final:        $(BUILD)/10_final.odb
+eco:          $(BUILD)/11_eco.odb
+
+# ----- layout merge ---------------------------------------------------------
+# The macro has no layout of its own and stays an empty cell (a black box)
+CELL_TAGS       := L R SL
+GDS_ALLOW_EMPTY := fakeregfile_.*
+MERGE_GDS = $(PYTHON_EXE) $(LIB)/merge_gds.py --tech $(PLATFORM)/KLayout/asap7.lyt \
+  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,$(CELL_TAGS),--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  --lef $(PLATFORM)/lef/fakeregfile_128x64.lef \
+  $(foreach tag,$(CELL_TAGS),--gds $(PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) \
+  --allow-empty '$(GDS_ALLOW_EMPTY)' --top $(DESIGN)
 
 # ----- content keys ---------------------------------------------------------
 # A stage runs again only when the hash of its inputs changes: each key file
@@ -80,6 +101,25 @@ $(BUILD)/06_detail_place.key: FORCE | $(BUILD)/05_global_place.odb
 	$(call content_key,$(BUILD)/05_global_place.key $(COMMON) $(LIB)/detail_place.tcl \
 	  $(BLOCK_DIR)/scan.tcl $(BLOCK_DIR)/place.tcl)
 
+$(BUILD)/07_cts.key: FORCE | $(BUILD)/06_detail_place.odb
+	$(call content_key,$(BUILD)/06_detail_place.key $(COMMON) $(LIB)/clock_tree.tcl $(LIB)/clock_rules.tcl \
+	  $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/clock.tcl)
+
+$(BUILD)/08_grt.key: FORCE | $(BUILD)/07_cts.odb
+	$(call content_key,$(BUILD)/07_cts.key $(COMMON) $(LIB)/global_route.tcl $(LIB)/clock_rules.tcl \
+	  $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/route.tcl $(PNR_HOOKS))
+
+$(BUILD)/09_route.key: FORCE | $(BUILD)/08_grt.odb
+	$(call content_key,$(BUILD)/08_grt.key $(COMMON) $(LIB)/detail_route.tcl $(BLOCK_DIR)/route.tcl $(PNR_HOOKS))
+
+$(BUILD)/10_final.key: FORCE | $(BUILD)/09_route.odb
+	$(call content_key,$(BUILD)/09_route.key $(COMMON) $(LIB)/finish.tcl $(LIB)/reports.tcl $(LIB)/merge_gds.py \
+	  $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/power.tcl)
+
+$(BUILD)/11_eco.key: FORCE | $(BUILD)/10_final.odb
+	$(call content_key,$(BUILD)/10_final.key $(COMMON) $(LIB)/eco.tcl $(LIB)/reports.tcl $(LIB)/merge_gds.py \
+	  $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/power.tcl $(PNR_HOOKS))
+
 # ----- synthesis ------------------------------------------------------------
 $(BUILD)/01_synth.v: $(BUILD)/01_synth.key
 	@mkdir -p $(BUILD)/synth
@@ -111,7 +151,61 @@ $(BUILD)/05_global_place.odb: $(BUILD)/05_global_place.key
 $(BUILD)/06_detail_place.odb: $(BUILD)/06_detail_place.key
 	$(call layout_stage,$(LIB)/detail_place.tcl)
 
+$(BUILD)/06_detail_place.v $(BUILD)/06_detail_place.def: $(BUILD)/06_detail_place.odb
+	@test -s $@ || { echo "placement wrote no $@"; exit 1; }
+
+$(BUILD)/07_cts.odb: $(BUILD)/07_cts.key
+	$(call layout_stage,$(LIB)/clock_tree.tcl)
+
+$(BUILD)/08_grt.odb: $(BUILD)/08_grt.key
+	$(call layout_stage,$(LIB)/global_route.tcl)
+
+$(BUILD)/10_final.odb: $(BUILD)/10_final.key
+	$(call layout_stage,$(LIB)/finish.tcl)
+	$(MERGE_GDS) $(BUILD)/10_final.def $(BUILD)/10_final.gds > $(BUILD)/10_final.gds.log 2>&1 \
+	  || { tail -5 $(BUILD)/10_final.gds.log; exit 1; }
+
+$(BUILD)/11_eco.odb: $(BUILD)/11_eco.key
+	$(call layout_stage,$(LIB)/eco.tcl)
+	$(MERGE_GDS) $(BUILD)/11_eco.def $(BUILD)/11_eco.gds > $(BUILD)/11_eco.gds.log 2>&1 \
+	  || { tail -5 $(BUILD)/11_eco.gds.log; exit 1; }
+	mkdir -p $(FINAL)
+	cp $(BUILD)/11_eco.def $(FINAL)/$(DESIGN).def
+	cp $(BUILD)/11_eco.v $(FINAL)/$(DESIGN).v
+	cp $(BUILD)/11_eco.gds $(FINAL)/$(DESIGN).gds
+
+# Detailed routing alone may take the router's own thread count
+$(BUILD)/09_route.odb: $(BUILD)/09_route.key
+	$(PNR_ROUTE_RUN) $(LIB)/detail_route.tcl > $(basename $@).log 2>&1 \
+	  || { tail -20 $(basename $@).log; test ! -f $@ || mv $@ $(basename $@).failed.odb; exit 1; }
+
+# ----- hand-off views -------------------------------------------------------
+# Timing views are written without set_driving_cell, whose slow cell would
+# count into every arc of the model.
+VIEWS     := $(BUILD)/views
+VIEW_RUN   = VIEW_DIR=$(VIEWS) $(PNR_RUN) $(LIB)/views.tcl
+views: $(BUILD)/11_eco.odb
+	@mkdir -p $(VIEWS)
+	for mode in func shift; do \
+	  sed '/^set_driving_cell/d' constraints/$$mode.sdc > $(VIEWS)/$$mode.undriven.sdc; \
+	done
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner VIEW_MODE=func VIEW_SDC=$(VIEWS)/func.undriven.sdc VIEW_PARTS="lib spef" \
+	    $(VIEW_RUN) > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc VIEW_PARTS="sdc" \
+	    $(VIEW_RUN) > $(VIEWS)/$$mode.log 2>&1 || { tail -20 $(VIEWS)/$$mode.log; exit 1; }; \
+	done
+	VIEW_CORNER=slow VIEW_MODE=func VIEW_SDC=constraints/func.sdc VIEW_PARTS="lef" \
+	  $(VIEW_RUN) > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+	cp $(BUILD)/11_eco.gds $(VIEWS)/$(DESIGN).gds
+	cp $(BUILD)/11_eco.v $(VIEWS)/$(DESIGN).v
+	rm -f $(VIEWS)/*.undriven.sdc
+	@ls -l $(VIEWS)
+
 # ----- checks ---------------------------------------------------------------
+CHECK_LAYOUT ?= $(BUILD)/11_eco
 check-floorplan: $(BUILD)/02_floorplan.odb $(BUILD)/05_global_place.odb
 	CHECK_STAGE=floorplan CHECK_DB=$(BUILD)/02_floorplan.odb $(PNR_RUN) scripts/check_floorplan.tcl \
 	  > $(BUILD)/check_floorplan.02.log 2>&1 || { cat $(BUILD)/check_floorplan.02.log | grep -v '^read'; exit 1; }
@@ -119,17 +213,128 @@ check-floorplan: $(BUILD)/02_floorplan.odb $(BUILD)/05_global_place.odb
 	  > $(BUILD)/check_floorplan.05.log 2>&1 || { cat $(BUILD)/check_floorplan.05.log | grep -v '^read'; exit 1; }
 	@grep -h '^check' $(BUILD)/check_floorplan.02.log $(BUILD)/check_floorplan.05.log
 
-RULES_DB ?= $(BUILD)/06_detail_place.odb
+RULES_DB ?= $(CHECK_LAYOUT).odb
 check-rules: $(RULES_DB) $(BUILD)/rules.tcl
 	CHECK_DB=$(RULES_DB) RULES_REPORT=$(BUILD)/rules_violations.rpt $(PNR_RUN) scripts/check_rules.tcl \
 	  > $(BUILD)/check_rules.log 2>&1 || { grep '^rules' $(BUILD)/check_rules.log; exit 1; }
 	@grep '^rules' $(BUILD)/check_rules.log
+
+check-slvt: $(CHECK_LAYOUT).odb
+	CHECK_DB=$(CHECK_LAYOUT).odb $(PNR_RUN) scripts/check_slvt.tcl > $(BUILD)/check_slvt.log 2>&1 \
+	  || { grep '^slvt' $(BUILD)/check_slvt.log; exit 1; }
+	@grep '^slvt' $(BUILD)/check_slvt.log
+
+check-utilization: $(CHECK_LAYOUT).odb
+	CHECK_DB=$(CHECK_LAYOUT).odb $(PNR_RUN) scripts/check_utilization.tcl > $(BUILD)/check_utilization.log 2>&1 \
+	  || { grep '^utilization' $(BUILD)/check_utilization.log; exit 1; }
+	@grep '^utilization' $(BUILD)/check_utilization.log
+
+check-clock: $(CHECK_LAYOUT).odb
+	CHECK_DB=$(CHECK_LAYOUT).odb CHECK_SPEF=$(CHECK_LAYOUT).spef $(PNR_RUN) scripts/check_clock.tcl \
+	  > $(BUILD)/check_clock.log 2>&1 || { grep '^clock' $(BUILD)/check_clock.log; exit 1; }
+	@grep '^clock' $(BUILD)/check_clock.log
+
+# The chains as stitched at global placement are the reference for the
+# shift test on the final netlist
+SCAN_REFERENCE ?= $(BUILD)/05_global_place.odb
+SCAN_DIR       ?= $(BUILD)/scan
+check-scan: $(CHECK_LAYOUT).odb $(SCAN_REFERENCE)
+	@mkdir -p $(SCAN_DIR)
+	CHECK_DB=$(SCAN_REFERENCE) CHAINS_FILE=$(SCAN_DIR)/chains.txt $(PNR_RUN) scripts/scan_chains.tcl \
+	  > $(SCAN_DIR)/chains.log 2>&1 || { grep '^chains' $(SCAN_DIR)/chains.log; exit 1; }
+	$(PYTHON) scripts/check_scan.py prepare --chains $(SCAN_DIR)/chains.txt --netlist $(CHECK_LAYOUT).v \
+	  --models $(PLATFORM)/verilog/stdcell --macro-model model/fakeregfile_128x64.sv --out $(SCAN_DIR)
+	$(SIM_RUN) -f $(SCAN_DIR)/files.f --top scan_shift_tb > $(SCAN_DIR)/sim.log 2>&1; status=$$?; \
+	  $(PYTHON) scripts/check_scan.py judge $(SCAN_DIR)/sim.log && test $$status -eq 0
+
+checks: check-rules check-slvt check-utilization check-clock check-scan
+
+# Each check must fail on a layout spoiled with one fault of its kind
+SPOILED := $(BUILD)/spoiled
+check-spoiled: $(BUILD)/11_eco.odb
+	CHECK_DB=$(BUILD)/11_eco.odb SPOILED_DB=$(SPOILED).odb $(PNR_RUN) scripts/spoil_layout.tcl \
+	  > $(SPOILED).log 2>&1 || { tail -5 $(SPOILED).log; exit 1; }
+	cp $(BUILD)/11_eco.spef $(SPOILED).spef
+	@grep '^spoil' $(SPOILED).log
+	@for check in check-rules check-slvt check-utilization check-clock check-scan; do \
+	  if $(MAKE) --no-print-directory $$check CHECK_LAYOUT=$(SPOILED) SCAN_DIR=$(BUILD)/scan_spoiled \
+	      > $(SPOILED).$$check.log 2>&1; then \
+	    echo "spoiled: $$check passed a spoiled layout"; exit 1; \
+	  else \
+	    echo "spoiled: $$check failed, as it must"; grep -h '^[a-z]* FAIL\|^rules [a-z_]*:\|^clock FAIL\|^scan' $(SPOILED).$$check.log | head -4; \
+	  fi; \
+	done
 
 ci-flow: $(BUILD)/05_global_place.odb check-floorplan
 	$(PNR_LOG_CHECK) $(BUILD)/02_floorplan.log $(BUILD)/05_global_place.log
 	$(PNR_RUN) $(LIB)/ci_checks.tcl > $(BUILD)/ci_checks.log 2>&1 \
 	  || { grep -v '^read' $(BUILD)/ci_checks.log | tail -30; exit 1; }
 	@grep '^ci' $(BUILD)/ci_checks.log
+
+# ----- equivalence ----------------------------------------------------------
+.PHONY: equiv ci ci-steps ci-function ci-early
+
+# The placed netlist against the RTL in functional mode: scan held off, and the
+# stitched scan outputs compared in neither design
+EQUIV_NETLIST ?= $(BUILD)/06_detail_place.v
+EQUIV_DIR     ?= $(BUILD)/equiv
+equiv: $(EQUIV_NETLIST) $(BUILD)/01_synth.v
+	EQUIV_CLOCKS="$(CLOCK_PORTS)" EQUIV_HOLD="scan_en=0 scan_mode=0" EQUIV_REMOVE="scan_out" \
+	  $(EQUIV_RUN) $(DESIGN) $(EQUIV_NETLIST) $(BUILD)/synth/stages $(EQUIV_DIR) $(RTL_FILES)
+
+# The routed netlist against the RTL, likewise
+equiv-final: $(BUILD)/11_eco.odb
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/11_eco.v EQUIV_DIR=$(BUILD)/equiv_final
+
+# ----- four-state reset check -----------------------------------------------
+# No control output may be unknown once both resets have acted
+.PHONY: check-xprop
+check-xprop:
+	$(XCHECK_RUN) $(DESIGN_JSON) tb/louise_aqm_xcheck_tb.sv $(BUILD)/xcheck
+
+# ----- continuous integration -----------------------------------------------
+# Steps run in this order and stop at the first failure. Each sign-off subset
+# keeps its own folder under SIGNOFF_OUT.
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT    ?= build/signoff/ci
+CI_FUNCTION    ?= lock,design,bench,mutants
+CI_STEPS       := ci-function ci-flow equiv ci-early check-floorplan
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(THREADS) --out $(SIGNOFF_OUT)/function
+
+ci-early: $(BUILD)/06_detail_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/early
+
+ci:
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $$step; status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 0 ]; then echo "ci step $$step passed in $$seconds s"; \
+	  else echo "ci step $$step failed in $$seconds s"; exit 1; fi; \
+	done
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+# ----- sign-off -------------------------------------------------------------
+# The whole block from its sources to the final layout and views, the
+# sign-off command on every check, then the project's own checks
+.PHONY: signoff
+signoff: eco views
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
+	  $(MAKE) --no-print-directory checks check-xprop equiv-final || status=1; \
+	  exit $$status
+
+# ----- sign-off between layouts ---------------------------------------------
+# One subset at a time, and nothing else heavy beside it
+comma              := ,
+LAYOUT_ONLY        ?= slack,electrical
+LAYOUT_SIGNOFF_OUT ?= build/signoff-$(subst $(comma),-,$(LAYOUT_ONLY))
+signoff-layout: $(BUILD)/11_eco.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(LAYOUT_ONLY) -j $(THREADS) --out $(LAYOUT_SIGNOFF_OUT)
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -34,7 +34,7 @@ proc wire_shapes {wire} {
 
 proc violation {rule where} {
   dict incr ::totals $rule
-  lappend ::places "$rule $where"
+  dict lappend ::places $rule $where
 }
 
 proc is_buffer {master} {
@@ -96,6 +96,15 @@ proc buffered_below {net} {
   return $result
 }
 
+# On a routed layout every held net must have wires, or it cannot be judged
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
 set low_limit [[$tech findLayer [lindex $rule_clock_layers 0]] getRoutingLevel]
 set high_limit [[$tech findLayer [lindex $rule_clock_layers end]] getRoutingLevel]
 set pin_reach [dbu 1.0]
@@ -105,7 +114,10 @@ dict for {net children} $clock_nets {
   if {![buffered_below $net]} { continue }
   incr restricted
   set wire [$net getWire]
-  if {$wire eq "NULL"} { continue }
+  if {$wire eq "NULL"} {
+    if {$routed} { violation clock_layers "[$net getName] has no wire" }
+    continue
+  }
   incr routed_clock
   foreach shape [wire_shapes $wire] {
     if {[$shape isVia]} { continue }
@@ -210,18 +222,29 @@ foreach bterm [$block getBTerms] {
 }
 
 # ----- report ---------------------------------------------------------------
+set rules {clock_layers padding reserved_track}
 if {[info exists ::env(RULES_REPORT)]} {
   set channel [open $::env(RULES_REPORT) w]
-  foreach line $places { puts $channel $line }
+  foreach rule $rules {
+    if {![dict exists $places $rule]} { continue }
+    foreach where [dict get $places $rule] { puts $channel "$rule $where" }
+  }
   close $channel
 }
-foreach line [lrange $places 0 19] { puts "rules place: $line" }
 set failed 0
-foreach rule {clock_layers padding reserved_track} {
+foreach rule $rules {
   set count [expr {[dict exists $totals $rule] ? [dict get $totals $rule] : 0}]
   puts "rules $rule: $count violations"
-  if {$count} { set failed 1 }
+  if {$count} {
+    set failed 1
+    foreach where [lrange [dict get $places $rule] 0 9] { puts "rules $rule at $where" }
+  }
+}
+set obstructions 0
+foreach obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq $reserved_layer} { incr obstructions }
 }
 puts "rules summary: $restricted clock nets held to [join $rule_clock_layers /] ($routed_clock routed),\
- $padded_seen padded cells, on $::env(CHECK_DB)"
+ $padded_seen padded cells, $obstructions $rule_reserved_layer obstructions,\
+ [expr {$routed ? "routed" : "unrouted"}] layout $::env(CHECK_DB)"
 exit $failed

@@ -10,6 +10,9 @@ set rules_file   $::env(RULES_TCL)
 
 source $block_dir/setup.tcl
 source $rules_file
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
 
 proc stage_settings {name} {
   set path $::block_dir/$name.tcl
@@ -21,6 +24,17 @@ proc stage_settings {name} {
 proc read_libraries {} {
   foreach lib $::slow_libs {
     read_liberty $lib
+  }
+}
+
+# Setup is repaired at the slow corner and hold at both
+proc read_corner_libraries {} {
+  define_corners ss ff
+  foreach lib $::slow_libs {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner ff $lib
   }
 }
 
@@ -48,6 +62,44 @@ proc load_stage {odb} {
   read_libraries
   timing_setup
   apply_padding
+}
+
+proc load_stage_corners {odb {clocked 0}} {
+  read_db $odb
+  read_corner_libraries
+  set ::clock_tree_built $clocked
+  timing_setup
+  if {$clocked} {
+    set_propagated_clock [all_clocks]
+  }
+  apply_padding
+}
+
+# Behind the tree the SDC is read again, so that port budgets count from the
+# registers' mean clock arrival
+proc clock_tree_timing {} {
+  set ::clock_tree_built 1
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
+}
+
+# Rule 1 holds clock nets above the last buffer level to the clock layers,
+# and rule 3's obstructions stay in the database from the floorplan.
+proc routing_setup {} {
+  set clock_range [join $::rule_clock_layers -]
+  set_routing_layers -signal $::min_route-$::max_route -clock $clock_range
+  set_global_routing_layer_adjustment $::min_route-$::max_route $::layer_adjustment
+  set held [hold_net_layers [restricted_clock_nets] {*}$::rule_clock_layers]
+  puts "routing: $held clock nets held to $clock_range, [reserved_obstructions] reserved tracks obstructed"
+}
+
+proc reserved_obstructions {} {
+  set layer [[ord::get_db_tech] findLayer $::rule_reserved_layer]
+  set count 0
+  foreach obstruction [[block] getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $layer} { incr count }
+  }
+  return $count
 }
 
 proc save_stage {name {with_def 0}} {
@@ -139,6 +191,32 @@ proc join_regions {} {
     }
   }
   return $joined
+}
+
+# The SDC sets ps, and the timer's commands answer in that unit
+proc stage_summary {name what} {
+  set summary $::build_dir/$name.summary.txt
+  set channel [open $summary w]
+  puts $channel "louise_aqm $what, SDC derates"
+  foreach corner {ss ff} {
+    puts $channel [format "%s setup WNS   %10.1f ps" $corner [worst_slack -max -scene $corner]]
+    puts $channel [format "%s setup TNS   %10.1f ps" $corner [total_negative_slack -max -scene $corner]]
+    puts $channel [format "%s hold WNS    %10.1f ps" $corner [worst_slack -min -scene $corner]]
+    puts $channel [format "%s hold TNS    %10.1f ps" $corner [total_negative_slack -min -scene $corner]]
+  }
+  puts $channel [format "SLVT cells     %10.1f %%  (limit %.0f %%)" [expr {100 * [vt_share SL]}] \
+    [expr {100 * $::slvt_share_max}]]
+  set cells 0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![string match FILLER* [$master getName]]} { incr cells }
+  }
+  puts $channel [format "instances      %10d  (no fill)" $cells]
+  close $channel
+  foreach corner {ss ff} {
+    report_clock_latency -scenes $corner >> $summary
+  }
+  puts [exec cat $summary]
 }
 
 proc vt_share {tag} {

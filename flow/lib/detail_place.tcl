@@ -77,3 +77,4 @@ close $channel
 puts [exec cat $summary]
 
 save_stage 06_detail_place 1
+write_verilog $build_dir/06_detail_place.v

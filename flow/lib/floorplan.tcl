@@ -201,7 +201,31 @@ foreach {side patterns} $pin_groups {
   }
   set_io_pin_constraint -pin_names $names -region $region
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+# The grid is built after the pins. A pin on or beside a strap of its layer
+# cannot be reached cleanly, so the spans of the M5 and M6 strap pairs are
+# kept free of pins on the edges that the straps meet.
+stage_settings power
+proc strap_spans {settings length} {
+  set width   [dict get $settings width]
+  set spacing [dict get $settings spacing]
+  set pitch   [dict get $settings pitch]
+  set spans {}
+  for {set center [dict get $settings offset]} {$center - $width / 2.0 < $length} {set center [expr {$center + $pitch}]} {
+    set low  [expr {max(0.0, $center - $width / 2.0 - $::pin_strap_margin)}]
+    set high [expr {min($length, $center + $width * 1.5 + $spacing + $::pin_strap_margin)}]
+    lappend spans [format "%.3f-%.3f" $low $high]
+  }
+  return $spans
+}
+set excludes {}
+foreach span [strap_spans $m5_strap $die_width] {
+  lappend excludes -exclude top:$span -exclude bottom:$span
+}
+foreach span [strap_spans $m6_strap $die_height] {
+  lappend excludes -exclude left:$span -exclude right:$span
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical {*}$excludes
 
 # ----- reserved M7 tracks ---------------------------------------------------
 set reserved_layer [[ord::get_db_tech] findLayer $rule_reserved_layer]

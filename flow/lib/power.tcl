@@ -28,10 +28,12 @@ set reserved_x  $rule_reserved_offset_um
 set m7_pitch    [expr {$track_pitch * $rule_reserved_every * $m7_strap_period}]
 # pdngen takes this offset to the strap's centre line. Only the middle track
 # between two reserved ones keeps the obstructions' spacing, so VDD and VSS
-# take the middle tracks of neighbouring groups.
+# take the middle tracks of neighbouring groups. A strap one track wide gives
+# its end vias to M8 no enclosure at the sides (V7.M7.EN.1), so the straps
+# run on to the die's edge, past the last M8 strap.
 foreach net [list $power_net $ground_net] track [list 2 [expr {$rule_reserved_every + 2}]] {
   add_pdn_stripe -grid core -layer M7 -nets $net -width $m7_strap_width -pitch $m7_pitch \
-    -offset [expr {$reserved_x + $track * $track_pitch}]
+    -offset [expr {$reserved_x + $track * $track_pitch}] -extend_to_boundary
 }
 
 strap core M8 $m8_strap

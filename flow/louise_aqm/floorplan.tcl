@@ -41,6 +41,7 @@ set pin_groups {
 }
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical   {M5}
+set pin_strap_margin      0.1
 
 # ----- regions --------------------------------------------------------------
 # West to east; every cell outside the lanes goes to u_shared

@@ -34,6 +34,21 @@ foreach vt $vt_flavours {
 }
 lappend slow_libs $lib_dir/$macro_master.lib
 
+# ----- fast and typical corners ---------------------------------------------
+# The macro has a single view, which every corner reads with its own derate
+foreach {corner_list code} {fast_libs FF typical_libs TT} {
+  set $corner_list {}
+  foreach vt $vt_flavours {
+    lappend $corner_list \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
+  }
+  lappend $corner_list $lib_dir/$macro_master.lib
+}
+
 # ----- cell choices ---------------------------------------------------------
 # DFFHQx4 and DFFLQx4 have no scan twin; scan flops and clock gates are only
 # placed by the flow or the RTL, never by repair.
