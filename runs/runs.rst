@@ -9,10 +9,17 @@ Louise-AQM Runs
 
 Each run that decided something is listed below with the stage it reached and its figures at the SS corner.
 Timing before the clock tree uses ideal clocks and estimated wires. A record of each run stands beside this
-table.
+table. From run 02 on, hold is the worse of SS and FF, and timing is on estimated wires up to global route and on
+extracted wires after it. Run 03's timing is from its global route, since extraction refused the layout.
+Overflow counts gcell edges over the adjusted capacity, each with free tracks left, and DRC counts the router's
+markers.
 
 =====  ========  ==================  ===========  ========  ========  ========  ========  =====  ===========  ======================
 Run    Commit    Stage reached       Cells        WNS ps    TNS ps    Hold ps   Overflow  DRC    Area um2     Record
 =====  ========  ==================  ===========  ========  ========  ========  ========  =====  ===========  ======================
 01     03d1e31   detailed placement  74,892       +33.2     0         −9.4      n/a       n/a    21,835 die   01-trial-netlist.rst
+02     03d1e31   clock tree          76,822       +29.9     0         +5.5 FF   n/a       n/a    21,835 die   02-clock-tree.rst
+03     03d1e31   detailed route      77,910       +24.2     0         +6.8 FF   1 edge    67     21,835 die   03-first-route.rst
+04     7bdf791   routed repair       78,468       +23.7     0         +10.1 FF  1 edge    0      21,835 die   04-routed-layout.rst
+05     7bdf791   routed repair       78,479       +23.6     0         +10.0 FF  0         0      21,835 die   05-strap-ends.rst
 =====  ========  ==================  ===========  ========  ========  ========  ========  =====  ===========  ======================
