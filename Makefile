@@ -298,7 +298,7 @@ check-xprop:
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT    ?= build/signoff/ci
-CI_FUNCTION    ?= lock,design,bench,mutants
+CI_FUNCTION    ?= lock,design,bench,mutants,coverage
 CI_STEPS       := ci-function ci-flow equiv ci-early check-floorplan
 
 ci-function:

@@ -55,3 +55,16 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous core reset into the two-flop synchronizer"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY and SLVERR, whose low bit is 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so the two low address bits are ignored"
