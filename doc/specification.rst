@@ -325,6 +325,9 @@ Run                                            Covers
 ``+test=random``, three seeds                  Random configuration, traffic, AXI operations and resets
 =============================================  ===================================================================
 
+The RTL is frozen at commit e16cd59. Any later change to it names the report, review finding or failing test that
+calls for it, and CI holds line and branch coverage from then on.
+
 13. Targets
 ===========
 

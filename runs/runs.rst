@@ -22,4 +22,5 @@ Run    Commit    Stage reached       Cells        WNS ps    TNS ps    Hold ps   
 03     03d1e31   detailed route      77,910       +24.2     0         +6.8 FF   1 edge    67     21,835 die   03-first-route.rst
 04     7bdf791   routed repair       78,468       +23.7     0         +10.1 FF  1 edge    0      21,835 die   04-routed-layout.rst
 05     7bdf791   routed repair       78,479       +23.6     0         +10.0 FF  0         0      21,835 die   05-strap-ends.rst
+06     b10183d   sign-off            78,479       +32.5     0         +9.2 FF   0         0      21,835 die   06-signoff.rst
 =====  ========  ==================  ===========  ========  ========  ========  ========  =====  ===========  ======================
