@@ -54,7 +54,25 @@ Goals                              2.0 decisions per cycle, 6 cycles of latency 
 The one branch not covered is the ``scan_mode`` arm of the core-reset select, which the functional bench never
 takes. Only the scan shift simulation runs the block in that mode, on the netlist.
 
-3. What the Run Left Out
+3. Release Run
+==============
+
+``make signoff`` then ran in a fresh clone of commit e74f858, with an empty build folder: synthesis to the routed
+ECO stage, the views, the sign-off command on every check and the project's checks, in 24 minutes on four
+threads a tool. The layout came out the same, and every step passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS louise_aqm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   rules summary: 81 clock nets held to M6/M7 (81 routed), 32432 padded cells, 659 M7 obstructions
+   slvt pass: 3.9 % of 75209 cells are SLVT (limit 32 %)
+   clock pass: clk  insertion  254.9 ps (limit 350)
+   clock pass: aclk insertion  243.4 ps (limit 420)
+   scan pass: 30202 compares over 8 chains, two loads and an unload of 1259 edges
+   XCHECK PASS
+   equiv pass: build/louise_aqm/11_eco.v equals the RTL (14 s)
+
+4. What the Run Left Out
 ========================
 
 The sign-off command's own notes say what it did not judge:

@@ -11,9 +11,9 @@ block is one flat ASAP7 level of 78,479 cells and eight `fakeregfile_128x64` mac
 
 ## Targets and results
 
-The block is signed off: the sign-off command gave SIGNOFF PASS on the routed layout of commit b10183d (run 06
-in runs/), and the project's own checks passed on the same database. The figures below come from that run. The
-RTL is frozen at commit e16cd59.
+The block is signed off: `make signoff` in a fresh clone of commit e74f858 rebuilt it to GDS and gave SIGNOFF
+PASS, and the project's own checks passed on the same database (run 06 in runs/). The figures below come from
+that run and the identical layout of commit b10183d. The RTL is frozen at commit e16cd59.
 
 | Target | Limit | Measured | Measured by |
 |---|---|---|---|
