@@ -43,7 +43,7 @@ routed ECO stage, the hand-off views (`make views`), and sign-off.
 Open items and known weaknesses:
 
 - Ingress accounting came to 28,500 cells against a plan of 18,000, so the block is 69,000 cells at synthesis
-  against the planned 50,000, at the lowest profile count that the requirements accept (runs/01-trial-netlist.rst).
+  against the planned 50,000, at the lowest profile count that the requirements accept (Louise-AQM Runs, run 01).
 - With another draw of mutants (`--seed 2`) three of 30 survive: two act only when `scan_mode` is high, which the
   functional bench never drives, and one changes a register that its own reset already clears.
 - The hand-off views have not been read back by a parent level.
