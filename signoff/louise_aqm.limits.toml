@@ -97,3 +97,7 @@ min = 2.0
 [[goal]]
 figure = "bench_max_latency_cycles"   # request to decision
 max = 8
+
+[[goal]]
+figure = "die_area_um2"               # fixed outline from RTL freeze: 168.48 x 129.6 um, 1.3:1 at 52% utilization
+max = 21836
