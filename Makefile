@@ -15,15 +15,6 @@ PYTHON      ?= python3
 PYTHON_EXE  ?= python3
 FINAL        = $(BUILD)/final
 
-# ----- stub design ----------------------------------------------------------
-# STUB=1 runs the flow on a design of the same ports and macros under
-# build/flow/stub, with its own constraints and results.
-ifeq ($(STUB),1)
-DESIGN_JSON := build/flow/stub/design.json
-SDC         := build/flow/stub/func.sdc
-BUILD       := build/flow/stub_run
-endif
-
 RTL_FILES = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 CLOCK_PORTS = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_JSON))
 RTL_INCS  = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get("inc", [])))' $(DESIGN_JSON))
