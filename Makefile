@@ -94,7 +94,7 @@ $(BUILD)/06_detail_place.key: FORCE | $(BUILD)/05_global_place.odb
 
 $(BUILD)/07_cts.key: FORCE | $(BUILD)/06_detail_place.odb
 	$(call content_key,$(BUILD)/06_detail_place.key $(COMMON) $(LIB)/clock_tree.tcl $(LIB)/clock_rules.tcl \
-	  $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/clock.tcl)
+	  $(LIB)/hold_report.tcl $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/scan.tcl)
 
 $(BUILD)/08_grt.key: FORCE | $(BUILD)/07_cts.odb
 	$(call content_key,$(BUILD)/07_cts.key $(COMMON) $(LIB)/global_route.tcl $(LIB)/clock_rules.tcl \
@@ -108,7 +108,7 @@ $(BUILD)/10_final.key: FORCE | $(BUILD)/09_route.odb
 	  $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/power.tcl)
 
 $(BUILD)/11_eco.key: FORCE | $(BUILD)/10_final.odb
-	$(call content_key,$(BUILD)/10_final.key $(COMMON) $(LIB)/eco.tcl $(LIB)/reports.tcl $(LIB)/merge_gds.py \
+	$(call content_key,$(BUILD)/10_final.key $(COMMON) $(LIB)/eco.tcl $(LIB)/reports.tcl $(LIB)/hold_report.tcl $(LIB)/merge_gds.py \
 	  $(BLOCK_DIR)/eco.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/power.tcl $(PNR_HOOKS))
 
 # ----- synthesis ------------------------------------------------------------
@@ -225,9 +225,9 @@ check-clock: $(CHECK_LAYOUT).odb
 	  > $(BUILD)/check_clock.log 2>&1 || { grep '^clock' $(BUILD)/check_clock.log; exit 1; }
 	@grep '^clock' $(BUILD)/check_clock.log
 
-# The chains as stitched at global placement are the reference for the
+# The chains as ordered after the clock tree are the reference for the
 # shift test on the final netlist
-SCAN_REFERENCE ?= $(BUILD)/05_global_place.odb
+SCAN_REFERENCE ?= $(BUILD)/07_cts.odb
 SCAN_DIR       ?= $(BUILD)/scan
 check-scan: $(CHECK_LAYOUT).odb $(SCAN_REFERENCE)
 	@mkdir -p $(SCAN_DIR)

@@ -4,8 +4,10 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_lib_dir/clock_rules.tcl
+source $flow_lib_dir/hold_report.tcl
 stage_settings place
 stage_settings clock
+stage_settings scan
 
 load_stage_corners $build_dir/06_detail_place.odb
 
@@ -155,6 +157,11 @@ dict for {macro items} $macro_pins {
   }
   if {$best eq ""} { flow_fail "no leaf of $root_name for [inst_name $macro]" }
   set feed [pin_net [net_driver $best] input]
+  for {set level 0} {$level < $macro_clock_lead} {incr level} {
+    set driver [net_driver $feed]
+    if {$driver eq "NULL" || [clock_cell_kind [$driver getMaster]] ne "buffer"} { break }
+    set feed [pin_net $driver input]
+  }
 
   # The buffer goes into the channel in front of the pins
   set box [$macro getBBox]
@@ -174,12 +181,133 @@ dict for {macro items} $macro_pins {
 }
 detailed_placement -max_displacement $max_displacement
 
+# ----- scan order by clock leaf ---------------------------------------------
+# Chains were stitched by location before the tree existed, so neighbours in a
+# chain often hang on different leaves, and every such link is a hold path
+# with the skew between two leaves. Within each chain the flops of one leaf now
+# follow each other, leaves in the order that the chain first met them. The
+# first and last flop stay, so the ports and the chain's end keep their links.
+proc scan_next {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+proc is_repeater {inst} {
+  return [expr {![$inst isDoNotTouch] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]}]
+}
+
+# Repair may have put buffers or inverters on a link, some of them feeding
+# logic too, so the search goes through them to the next scan input
+proc scan_successor {net} {
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen $net]} { continue }
+    dict set seen $net 1
+    set next [scan_next $net]
+    if {$next ne "NULL"} { return $next }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+        lappend queue [pin_net [$iterm getInst] output]
+      }
+    }
+  }
+  return NULL
+}
+
+proc clock_leaf {inst} {
+  return [[[$inst findITerm CLK] getNet] getName]
+}
+
+set report [open $build_dir/07_scan_order.rpt w]
+set runs_before 0
+set runs_after 0
+set chained 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set in_net [[[block] findBTerm [format $scan_in_pattern $chain]] getNet]
+  set first [scan_next $in_net]
+  foreach iterm [$in_net getITerms] {
+    if {$first eq "NULL" && [$iterm isInputSignal] && [$iterm getInst] ne "NULL"} {
+      set first [scan_next [pin_net [$iterm getInst] output]]
+    }
+  }
+  if {$first eq "NULL"} { flow_fail "chain $chain has no first flop" }
+  set order {}
+  for {set inst $first} {$inst ne "NULL"} {set inst [scan_successor [[$inst findITerm QN] getNet]]} {
+    lappend order $inst
+  }
+  incr chained [llength $order]
+
+  set rank {}
+  set keyed {}
+  set previous ""
+  foreach inst [lrange $order 1 end-1] {
+    set leaf [clock_leaf $inst]
+    if {![dict exists $rank $leaf]} { dict set rank $leaf [dict size $rank] }
+    if {$leaf ne $previous} { incr runs_before }
+    set previous $leaf
+    lappend keyed [list [dict get $rank $leaf] $inst]
+  }
+  set middle {}
+  foreach item [lsort -integer -index 0 $keyed] { lappend middle [lindex $item 1] }
+  set new_order [concat [lrange $order 0 0] $middle [lrange $order end end]]
+
+  # Every link but the port's is made again from the flop before it
+  foreach inst [lrange $new_order 1 end] {
+    [$inst findITerm SI] disconnect
+  }
+  for {set index 1} {$index < [llength $new_order]} {incr index} {
+    set net [[[lindex $new_order [expr {$index - 1}]] findITerm QN] getNet]
+    if {$net eq "NULL"} { flow_fail "[inst_name [lindex $new_order [expr {$index - 1}]]] has no scan output net" }
+    [[lindex $new_order $index] findITerm SI] connect $net
+  }
+  set previous ""
+  foreach inst $middle {
+    if {[clock_leaf $inst] ne $previous} { incr runs_after }
+    set previous [clock_leaf $inst]
+  }
+  puts $report [format "chain %d  %5d flops  %3d leaves" $chain [llength $new_order] [dict size $rank]]
+}
+puts $report "leaf changes along the chains: $runs_before before, $runs_after after"
+close $report
+puts [exec cat $build_dir/07_scan_order.rpt]
+
+# Repeaters that fed only the old links are left without a load
+set unloaded 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [[block] getInsts] {
+    if {![is_repeater $inst]} { continue }
+    set output [pin_net $inst output]
+    if {$output eq "NULL" || [llength [$output getBTerms]] || [llength [$output getITerms]] > 1} { continue }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr unloaded
+    set found 1
+  }
+}
+puts "repeaters left without a load and removed: $unloaded"
+
+set scan_flops 0
+foreach inst [[block] getInsts] {
+  if {[regexp $scan_cell_pattern [[$inst getMaster] getName]]} { incr scan_flops }
+}
+if {$chained != $scan_flops} { flow_fail "chains hold $chained of $scan_flops scan flops" }
+
 # ----- repair ---------------------------------------------------------------
 clock_tree_timing
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+hold_ends_report $build_dir/07_cts.hold_ends.rpt $hold_margin
+set hold_before [hold_buffers]
 repair_timing -hold -hold_margin $hold_margin
+hold_buffer_report $build_dir/07_cts.hold_buffers.rpt $hold_before
 detailed_placement -max_displacement $max_displacement
 supply_connect
 check_placement -verbose

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_lib_dir/clock_rules.tcl
 source $flow_lib_dir/reports.tcl
+source $flow_lib_dir/hold_report.tcl
 stage_settings place
 stage_settings clock
 stage_settings route
@@ -35,7 +36,10 @@ if {$repair} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
+  hold_ends_report $build_dir/11_eco.hold_ends.rpt $eco_hold_margin
+  set hold_before [hold_buffers]
   repair_timing -hold -hold_margin $eco_hold_margin
+  hold_buffer_report $build_dir/11_eco.hold_buffers.rpt $hold_before
 
   # Only new and resized cells move, so that the routes of the rest stay
   set locked {}

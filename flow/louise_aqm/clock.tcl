@@ -30,6 +30,11 @@ set macro_clock_pins   {rclk wclk}
 set macro_clock_buffer BUFx8_ASAP7_75t_$clock_tag
 set macro_buffer_gap   1.5
 
+# The macros' inputs need far more hold than a register's, and their paths
+# have over 600 ps of setup slack, so each macro is clocked one tree level
+# ahead of its nearest leaf.
+set macro_clock_lead   1
+
 # ----- ports ----------------------------------------------------------------
 set port_buffer BUFx4_ASAP7_75t_$primary_tag
 
