@@ -11,7 +11,7 @@ set m6_strap    {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 # ----- M7 straps ------------------------------------------------------------
 # Each strap is one track wide, since a wider M7 wire needs 0.072 um beside
 # it and would reach a reserved track. The period counts groups of four
-# tracks (2.048 um).
+# tracks (1.024 um).
 set m7_strap_width   0.032
 set m7_strap_period  4
 
