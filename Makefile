@@ -240,21 +240,44 @@ check-scan: $(CHECK_LAYOUT).odb $(SCAN_REFERENCE)
 
 checks: check-rules check-slvt check-utilization check-clock check-scan
 
-# Each check must fail on a layout spoiled with one fault of its kind
-SPOILED := $(BUILD)/spoiled
-check-spoiled: $(BUILD)/11_eco.odb
-	CHECK_DB=$(BUILD)/11_eco.odb SPOILED_DB=$(SPOILED).odb $(PNR_RUN) scripts/spoil_layout.tcl \
-	  > $(SPOILED).log 2>&1 || { tail -5 $(SPOILED).log; exit 1; }
-	cp $(BUILD)/11_eco.spef $(SPOILED).spef
-	@grep '^spoil' $(SPOILED).log
-	@for check in check-rules check-slvt check-utilization check-clock check-scan; do \
-	  if $(MAKE) --no-print-directory $$check CHECK_LAYOUT=$(SPOILED) SCAN_DIR=$(BUILD)/scan_spoiled \
-	      > $(SPOILED).$$check.log 2>&1; then \
-	    echo "spoiled: $$check passed a spoiled layout"; exit 1; \
-	  else \
-	    echo "spoiled: $$check failed, as it must"; grep -h '^[a-z]* FAIL\|^rules [a-z_]*:\|^clock FAIL\|^scan' $(SPOILED).$$check.log | head -4; \
-	  fi; \
-	done
+# ----- spoiled layouts ------------------------------------------------------
+# Each check must fail on a copy of the routed layout spoiled with one fault
+# of its kind, and print the line that names that fault
+SPOILED     ?= $(BUILD)/spoiled
+SPOIL_NAMES := clock_layers padding reserved_track scan_chain slvt_share clock_drive unplaced_cell
+
+$(SPOILED)/%.odb: tests/cases/spoil_%.tcl tests/cases/spoil_setup.tcl $(BUILD)/11_eco.odb $(BUILD)/rules.tcl
+	@mkdir -p $(@D)
+	CHECK_DB=$(BUILD)/11_eco.odb SPOILED_DB=$@ $(PNR_RUN) $< > $(basename $@).log 2>&1 \
+	  || { tail -5 $(basename $@).log; exit 1; }
+	@grep '^spoil' $(basename $@).log
+
+$(SPOILED)/%.spef: $(BUILD)/11_eco.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The parent has brought the layouts up to date, so the child make is told
+# to take them as they are (-o is not passed down by make itself)
+define spoil_case
+	@if $(MAKE) --no-print-directory $(2) CHECK_LAYOUT=$(SPOILED)/$(1) SCAN_DIR=$(SPOILED)/$(1).scan \
+	    -o $(SPOILED)/$(1).odb -o $(SCAN_REFERENCE) -o $(BUILD)/rules.tcl > $(SPOILED)/$(1).$(2).log 2>&1; then \
+	  echo "spoiled: $(2) passed $(1)"; exit 1; \
+	elif ! grep -q '$(3)' $(SPOILED)/$(1).$(2).log; then \
+	  echo "spoiled: $(2) failed on $(1) without printing '$(3)'"; tail -5 $(SPOILED)/$(1).$(2).log; exit 1; \
+	else \
+	  echo "spoiled: $(2) failed on $(1), as it must"; grep -m 2 '$(3)' $(SPOILED)/$(1).$(2).log; \
+	fi
+endef
+
+check-spoiled: $(foreach name,$(SPOIL_NAMES),$(SPOILED)/$(name).odb) $(SPOILED)/clock_drive.spef \
+               $(SCAN_REFERENCE)
+	$(call spoil_case,clock_layers,check-rules,^rules clock_layers at)
+	$(call spoil_case,padding,check-rules,^rules padding at)
+	$(call spoil_case,reserved_track,check-rules,^rules reserved_track at)
+	$(call spoil_case,scan_chain,check-scan,^scan FAIL: the shift test did not pass)
+	$(call spoil_case,slvt_share,check-slvt,^slvt FAIL: [0-9.]* % of)
+	$(call spoil_case,clock_drive,check-clock,^clock FAIL: clk)
+	$(call spoil_case,unplaced_cell,check-utilization,^utilization FAIL: 1 instances are not placed)
 
 ci-flow: $(BUILD)/05_global_place.odb check-floorplan
 	$(PNR_LOG_CHECK) $(BUILD)/02_floorplan.log $(BUILD)/05_global_place.log

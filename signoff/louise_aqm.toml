@@ -68,3 +68,49 @@ reason = "the slave answers only OKAY and SLVERR, whose low bit is 0"
 what   = "unread_input"
 names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "every register is a 32-bit word, so the two low address bits are ignored"
+
+# -----------------------------------------------------------------------------
+# Faults
+# -----------------------------------------------------------------------------
+# Each layout fault replaces the routed layout of the copy by a spoiled one,
+# so that the same command passes on the clean copy. The copy holds only the
+# built files under needs: -o keeps make from remaking the routed layout, the
+# scan reference or the rule tables from stages that are not there. The faults
+# run side by side, so each tool run takes one thread.
+[[fault]]
+name    = "clock_net_on_m3"
+build   = "sh tests/cases/plant_layout.sh clock_layers"
+command = "make check-rules THREADS=1 -o build/louise_aqm/11_eco.odb -o build/louise_aqm/rules.tcl"
+says    = "rules clock_layers at clknet_0_clk M3"
+needs   = ["build/louise_aqm/11_eco.odb", "build/louise_aqm/rules.tcl"]
+release = true
+
+[[fault]]
+name    = "padded_cell_against_neighbour"
+build   = "sh tests/cases/plant_layout.sh padding"
+command = "make check-rules THREADS=1 -o build/louise_aqm/11_eco.odb -o build/louise_aqm/rules.tcl"
+says    = "rules padding at"
+needs   = ["build/louise_aqm/11_eco.odb", "build/louise_aqm/rules.tcl"]
+release = true
+
+[[fault]]
+name    = "signal_on_reserved_track"
+build   = "sh tests/cases/plant_layout.sh reserved_track"
+command = "make check-rules THREADS=1 -o build/louise_aqm/11_eco.odb -o build/louise_aqm/rules.tcl"
+says    = "rules reserved_track at rst_n wire"
+needs   = ["build/louise_aqm/11_eco.odb", "build/louise_aqm/rules.tcl"]
+release = true
+
+[[fault]]
+name    = "scan_neighbours_swapped"
+build   = "sh tests/cases/plant_layout.sh scan_chain"
+command = "make check-scan THREADS=1 -o build/louise_aqm/11_eco.odb -o build/louise_aqm/07_cts.odb"
+says    = "scan FAIL: the shift test did not pass"
+needs   = ["build/louise_aqm/11_eco.odb", "build/louise_aqm/11_eco.v", "build/louise_aqm/07_cts.odb",
+           "build/louise_aqm/rules.tcl"]
+release = true
+
+[[fault]]
+name  = "xoff_clear_with_headroom"
+patch = "tests/cases/xoff_clear_headroom.patch"
+fails = "bench"
