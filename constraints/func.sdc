@@ -116,15 +116,17 @@ set_output_delay {*}$outside -min   0 $scan_outputs
 # Reset
 # -----------------------------------------------------------------------------
 
-set reset [get_ports rst_n]
+set reset        [get_ports rst_n]
+set synchronizer [get_pins {u_shared.u_rst_sync.stage_q\[0\]$_DFF_P_/D}]
 
 set_input_delay  {*}$outside -max 590 $reset
 set_input_delay  {*}$outside -min   0 $reset
 
-# rst_n is asynchronous and reaches only the two-stage synchronizer. Its
-# recovery check is replaced by a bound of one clk period from the outside
-# clock edge, without the tree's latency at the synchronizer.
-set_max_delay    1176 -ignore_clock_latency -from $reset
-# The removal check of the asynchronous reset has no meaning at the
-# synchronizer, which samples it like data.
-set_false_path   -hold                      -from $reset
+# rst_n is asynchronous and is sampled like data by the first stage of the
+# two-stage synchronizer, its only path in this mode. Its setup check there is
+# replaced by a bound of one clk period from the outside clock edge, without
+# the tree's latency at the synchronizer.
+set_max_delay    1176 -ignore_clock_latency -from $reset -to $synchronizer
+# The hold check of the asynchronous reset has no meaning at the synchronizer,
+# whose second stage resolves a sample taken while rst_n changes.
+set_false_path   -hold                      -from $reset -to $synchronizer

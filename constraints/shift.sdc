@@ -63,12 +63,14 @@ set_output_delay {*}$outside -min    0 $outputs
 # Reset
 # -----------------------------------------------------------------------------
 
-set reset [get_ports rst_n]
+# Scan mode bypasses the synchronizer, so rst_n drives the core reset directly
+# and keeps the port budget above on those paths.
+set reset        [get_ports rst_n]
+set synchronizer [get_pins {u_shared.u_rst_sync.stage_q\[0\]$_DFF_P_/D}]
 
-# rst_n is asynchronous and held steady while the chains shift. Scan mode
-# bypasses the synchronizer, so it keeps a bound of one shift period from the
-# outside clock edge rather than a recovery check.
-set_max_delay    10000 -ignore_clock_latency -from $reset
-# The tester changes rst_n only between shift loads, so the removal check of
-# the asynchronous reset is dropped.
-set_false_path   -hold                       -from $reset
+# At the synchronizer's first stage rst_n is bounded as in functional mode, by
+# one shift period from the outside clock edge, instead of a setup check. That
+# flop loads its scan input in shift, so rst_n at its D pin is never captured.
+set_max_delay    10000 -ignore_clock_latency -from $reset -to $synchronizer
+# Its hold check there is dropped for the same reason.
+set_false_path   -hold                       -from $reset -to $synchronizer
