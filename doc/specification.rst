@@ -197,7 +197,9 @@ reset alone leaves the configuration and traffic as they were.
 =======
 
 The block has full scan in eight chains balanced within 2%, stitched by location after global placement, with
-SDFH scan flops. A chain never ends on the first stage of the reset synchronizer. The scan ports stand in the RTL
+SDFH scan flops. Once the clock tree is built, each chain is ordered again so that the flops of one clock leaf
+follow each other, which keeps the skew between leaves off most scan links and so saves hold buffers. A chain
+keeps its flops, its first flop and its last flop, and never ends on the first stage of the reset synchronizer. The scan ports stand in the RTL
 with the outputs tied low until the chains are stitched. Shift runs at 100 MHz.
 
 7. Floorplan
@@ -216,7 +218,9 @@ sit on the south edge.
 The regions are sized by the cell area of their units, not in thirds, so that each starts near the same density.
 The lanes take the strips beside their macros and the shared part the middle, with the process-monitor keep-out
 near its west end. The keep-out is 12 x 12 um, centred one third of the width from the west edge and at half the
-height. It holds no cells or rows and no signal routing of the block on M1 to M3, and supply straps may cross it.
+height (x = 50.16 to 62.16 um, y = 58.80 to 70.80 um). The chip fills it with its process monitor, a ring
+oscillator drawn on M1 to M3. The block has no shape on M1 to M3 inside it (no cell, row, rail, wire or via), and
+its signal wires and supply straps on M4 and above may cross it.
 
 8. Power grid
 =============
@@ -270,8 +274,13 @@ and a second script checks them on the routed database.
    or inverter lies downstream of any of its sinks, tracing through clock gates. The net that feeds the ``aclk``
    clock gate is therefore bound by the rule.
 2. Every cell with five or more signal pins, the scan flops among them, has one empty site on each side.
-3. One M7 track in four is kept free of the block's wires, vias and pins across the whole block, for the chip's
-   routing.
+3. One M7 track in four is reserved for the chip's own routes across the block. The M7 tracks run north to south
+   at a pitch of 0.064 um from x = 0.016 um, and every fourth from the first is reserved, 659 in all. No wire, via
+   or pin of the block lies on a reserved track, and the router keeps the spacing to each of them, since it takes
+   every reserved track as an obstruction one track wide.
+
+The LEF abstract obstructs the block's own metal on every layer that it uses, but not the reserved tracks and not
+the keep-out on M1 to M3 (section 7), so the chip can route on the first and place its monitor in the second.
 
 11. Timing
 ==========
@@ -289,8 +298,14 @@ Ports                        Input     Output    Clock
 ``pfc_xoff``                           640 ps    ``clk``
 ``s_axi_*``                  850 ps    850 ps    ``aclk`` (``s_axi_aclken`` on ``clk``)
 Other ports                  590 ps    500 ps    ``clk``
-Scan, shift mode             4 ns      4 ns      ``clk`` at 10 ns
+Every port, shift mode       4 ns      4 ns      ``clk`` at 10 ns
 ===========================  ========  ========  ===============================================
+
+``rst_n`` is asynchronous in functional mode and reaches only the first stage of the reset synchronizer. There
+it is bounded to one ``clk`` period (1,176 ps) from the outside clock edge, its input budget included, and has no
+hold check. In shift mode ``scan_mode`` bypasses the synchronizer, so ``rst_n`` has the 4 ns budget of the other
+ports on every path except that first stage, which keeps a bound of one shift period because it loads its scan
+input in shift.
 
 The request budget leaves 706 ps less the uncertainty for the input register's setup and the wire from the pin,
 which is why every port is registered at its lane's edge. The main timing risks are loop 1 after the memory's
