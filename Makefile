@@ -29,7 +29,7 @@ COMMON := $(LIB)/common.tcl $(BLOCK_DIR)/setup.tcl $(SDC)
 
 .PHONY: all synth rules floorplan scan power global_place place cts global_route route final eco \
         ci-flow check-floorplan check-rules check-slvt check-utilization check-clock check-scan checks \
-        check-spoiled views signoff-layout versions clean FORCE
+        check-spoiled views check-views check-views-spoiled signoff-layout versions clean FORCE
 all: eco
 
 synth:        $(BUILD)/01_synth.v
@@ -190,10 +190,31 @@ views: $(BUILD)/11_eco.odb
 	done
 	VIEW_CORNER=slow VIEW_MODE=func VIEW_SDC=constraints/func.sdc VIEW_PARTS="lef" \
 	  $(VIEW_RUN) > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+	$(PYTHON_EXE) scripts/abstract_lef.py --tech $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  --shapes $(VIEWS)/$(DESIGN).abstract.txt \
+	  $(VIEWS)/$(DESIGN).raw.lef $(VIEWS)/$(DESIGN).lef >> $(VIEWS)/abstract.log 2>&1 \
+	  || { tail -5 $(VIEWS)/abstract.log; exit 1; }
+	rm -f $(VIEWS)/$(DESIGN).raw.lef $(VIEWS)/$(DESIGN).abstract.txt
 	cp $(BUILD)/11_eco.gds $(VIEWS)/$(DESIGN).gds
 	cp $(BUILD)/11_eco.v $(VIEWS)/$(DESIGN).v
 	rm -f $(VIEWS)/*.undriven.sdc
 	@ls -l $(VIEWS)
+
+# The views as the chip reads them: abstract geometry, feedthroughs on the
+# reserved tracks, models against the flat block, constraints. It reads what
+# make views left and builds nothing.
+CHECK_VIEWS_DIR ?= $(VIEWS)/check
+CHECK_VIEWS_DEF ?= $(BUILD)/11_eco.def
+check-views:
+	@mkdir -p $(CHECK_VIEWS_DIR)
+	VIEWS=$(VIEWS) CHECK_DIR=$(CHECK_VIEWS_DIR) CHECK_DEF=$(CHECK_VIEWS_DEF) CHECK_PYTHON=$(PYTHON_EXE) \
+	  CHECK_RUN="$(PNR_RUN)" $(PNR_RUN) scripts/check_views.tcl > $(CHECK_VIEWS_DIR)/check.log 2>&1; \
+	  status=$$?; grep '^views:' $(CHECK_VIEWS_DIR)/check.log; \
+	  test $$status -eq 0 || { grep -q '^views: FAIL' $(CHECK_VIEWS_DIR)/check.log || tail -5 $(CHECK_VIEWS_DIR)/check.log; exit 1; }
+
+# check-views must fail on views spoiled with one fault each
+check-views-spoiled:
+	bash tests/cases/views_spoil.sh $(VIEWS) $(CHECK_VIEWS_DIR)/spoiled THREADS=$(THREADS)
 
 # ----- checks ---------------------------------------------------------------
 CHECK_LAYOUT ?= $(BUILD)/11_eco
@@ -339,7 +360,7 @@ ci-steps:
 .PHONY: signoff
 signoff: eco views
 	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
-	  $(MAKE) --no-print-directory checks check-xprop equiv-final || status=1; \
+	  $(MAKE) --no-print-directory checks check-views check-xprop equiv-final || status=1; \
 	  exit $$status
 
 # ----- sign-off between layouts ---------------------------------------------

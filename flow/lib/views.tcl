@@ -55,27 +55,37 @@ if {"sdc" in $parts} {
 }
 
 # ----- abstract -------------------------------------------------------------
-# The keep-out and the reserved M7 tracks go into the abstract as they are
-# in the database, so that a parent routes around them.
+# The keep-out and the reserved M7 tracks are obstructions of the database,
+# which the abstract writer would copy, so that the chip could use neither.
+# They are listed for scripts/abstract_lef.py and taken out of this session
+# only, and the writer gives the block's own shapes unmerged.
 if {"lef" in $parts} {
-  set lef_file $view_dir/$design_top.lef
-  write_abstract_lef $lef_file
-  set extra {}
+  set shapes [open $view_dir/$design_top.abstract.txt w]
+  puts $shapes "dbu [[block] getDbUnitsPerMicron]"
+  puts $shapes "reserved $rule_reserved_layer"
   foreach obstruction [[block] getObstructions] {
     set box [$obstruction getBBox]
-    lappend extra "    LAYER [[$box getTechLayer] getName] ;"
-    lappend extra [format "      RECT %.4f %.4f %.4f %.4f ;" [um [$box xMin]] [um [$box yMin]] \
-      [um [$box xMax]] [um [$box yMax]]]
+    puts $shapes "free [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    odb::dbObstruction_destroy $obstruction
   }
-  set channel [open $lef_file]
-  set text [read $channel]
-  close $channel
-  set at [string first "\n  OBS\n" $text]
-  if {$at < 0} { flow_fail "no OBS section in $lef_file" }
-  set at [expr {$at + [string length "\n  OBS\n"]}]
-  set text "[string range $text 0 [expr {$at - 1}]][join $extra \n]\n[string range $text $at end]"
-  set channel [open $lef_file w]
-  puts -nonewline $channel $text
-  close $channel
-  puts "abstract: [expr {[llength $extra] / 2}] obstructions added to $lef_file"
+  foreach blockage [[block] getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+
+  # The supply pins are the straps of the top mesh
+  set straps 0
+  foreach net [list $power_net $ground_net] {
+    foreach swire [[[block] findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ni $supply_layers} { continue }
+        puts $shapes "supply $net [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        incr straps
+      }
+    }
+  }
+  close $shapes
+  if {$straps == 0} { flow_fail "no supply strap on $supply_layers" }
+
+  write_abstract_lef -bloat_factor 0 $view_dir/$design_top.raw.lef
+  puts "abstract: raw shapes and $straps supply straps written"
 }
