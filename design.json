@@ -54,13 +54,13 @@
       "+test=config",
       "+test=core_reset",
       "+test=axi",
-      "+test=resets",
       "+test=resets +random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=resets +random_start +together +verilator+rand+reset+2 +verilator+seed+8",
       "+test=fields",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3 +random_start +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=random +seed=3 +random_start +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=scan_capture"
     ]
   },
   "spec": "doc/specification.rst",

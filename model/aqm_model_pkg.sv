@@ -124,6 +124,11 @@ package aqm_model_pkg;
     int     pool;
     int     reason;
     bit     underflow;
+
+    // fields that capture mode leaves open
+    bit     pool_known;
+    bit     mark_known;
+    bit     reason_loose;
   endclass
 
   // ==========================================================================
@@ -139,6 +144,10 @@ package aqm_model_pkg;
     axi_out_t    axi_out;
     bit          core_known;
     bit          axi_known;
+    bit          response_known;
+    bit          rsp_pool_known [2];
+    bit          rsp_mark_known [2];
+    bit          rsp_reason_loose [2];
 
     int          profile_count;
     longint      edge_count;
@@ -147,7 +156,13 @@ package aqm_model_pkg;
     bit          sync_first;
     bit          sync_second;
     int          sync_known;
+    bit          reset_held;
     int          init_count;
+
+    // capture mode, and stimulus there whose outcome the specification leaves open
+    bit          capture;
+    int          open_count;
+    string       open_reason;
 
     // queue state
     int          enqueued [2][256];
@@ -217,6 +232,9 @@ package aqm_model_pkg;
       profile_count = num_profiles;
       edge_count  = 0;
       sync_known  = 0;
+      reset_held  = 1;
+      capture     = 0;
+      open_count  = 0;
       core_known  = 0;
       axi_known   = 0;
       axi_reset_seen = 0;
@@ -305,6 +323,11 @@ package aqm_model_pkg;
       end
       if (value > COUNT_MAX) return COUNT_MAX;
       return value;
+    endfunction
+
+    function void open_case(string reason);
+      open_count++;
+      open_reason = reason;
     endfunction
 
     function int free_space(int k);
@@ -479,7 +502,7 @@ package aqm_model_pkg;
     // AXI slave, one aclk edge
     // ========================================================================
 
-    function void axi_edge(axi_in_t axi);
+    function void axi_edge(axi_in_t axi, axi_out_t port);
       bit accepted;
       bit aw_taken = axi.awvalid === 1'b1 && axi_out.awready === 1'b1;
       bit w_taken  = axi.wvalid  === 1'b1 && axi_out.wready  === 1'b1;
@@ -492,7 +515,14 @@ package aqm_model_pkg;
       end
 
       // response handshake
-      accepted = (bvalid_reg && axi.bready === 1'b1) || (rvalid_reg && axi.rready === 1'b1);
+      // In capture mode the response is taken from the port, because the
+      // specification gives its timing only for aclk at half the clk rate.
+      if (capture) begin
+        accepted = (port.bvalid === 1'b1 && axi.bready === 1'b1) || (port.rvalid === 1'b1 && axi.rready === 1'b1);
+        result_pending = 0;
+      end else begin
+        accepted = (bvalid_reg && axi.bready === 1'b1) || (rvalid_reg && axi.rready === 1'b1);
+      end
       if (bvalid_reg && axi.bready === 1'b1) bvalid_reg = 0;
       if (rvalid_reg && axi.rready === 1'b1) rvalid_reg = 0;
 
@@ -541,6 +571,8 @@ package aqm_model_pkg;
           execute_address   = read_address;
           read_address_held = 0;
         end
+        if (busy && capture && axi.aclken !== 1'b1)
+          open_case("AXI transfer issued in capture mode at an edge with s_axi_aclken low");
         if (busy) begin
           execute_pending = 1;
           execute_edge    = edge_count + 1;
@@ -618,6 +650,22 @@ package aqm_model_pkg;
       if (request.admit)
         request.mark = mark_event || (request.lossless && drop_event);
 
+      // Capture mode forces the profile table's clock gates open, and the
+      // specification does not say what the table then holds.
+      request.pool_known   = !capture;
+      request.mark_known   = !(capture && request.admit);
+      request.reason_loose = 0;
+      if (capture && request.cells != 0 && request.cells <= 36) begin
+        if (!request.lossless) begin
+          for (int k = 0; k < 4; k++)
+            if (request.cells <= request.free_pool[k])
+              open_case("lossy request in capture mode that some pool could admit");
+          request.reason_loose = 1;
+        end else if (!request.xoff) begin
+          open_case("lossless request in capture mode charged to a shared pool");
+        end
+      end
+
       // queue state
       if (request.admit)
         enqueued[lane][q] = (enqueued[lane][q] + request.cells) & COUNT_MASK;
@@ -633,7 +681,8 @@ package aqm_model_pkg;
     // One rising edge of clk
     // ========================================================================
 
-    function void step(logic rst_n, req_t req_a, deq_t deq_a, req_t req_b, deq_t deq_b, axi_in_t axi);
+    function void step(logic rst_n, req_t req_a, deq_t deq_a, req_t req_b, deq_t deq_b, axi_in_t axi,
+                       logic scan_mode = 1'b0, axi_out_t port = '0);
       req_t       request_in [2];
       deq_t       dequeue_in [2];
       bit         request_taken [2];
@@ -650,11 +699,14 @@ package aqm_model_pkg;
       dequeue_in[1] = deq_b;
       edge_count++;
 
-      // reset synchronizer
-      reset_edge  = (sync_known >= 2) && !sync_second;
+      // reset synchronizer, bypassed in capture mode
+      capture = (scan_mode === 1'b1);
+      if (capture) reset_edge = (rst_n !== 1'b1);
+      else reset_edge = (sync_known >= 2) && !sync_second;
       sync_second = sync_first;
       sync_first  = (rst_n === 1'b1);
       if (sync_known < 2) sync_known++;
+      reset_held = capture ? (rst_n !== 1'b1) : !sync_second;
       lanes_ready = (ready[0] === 1'b1) && (ready[1] === 1'b1);
 
       // inputs taken at this edge
@@ -769,8 +821,8 @@ package aqm_model_pkg;
         if (init_count < INIT_CYCLES) init_count++;
       end
 
-      // AXI slave
-      if (axi.aclken === 1'b1) axi_edge(axi);
+      // AXI slave; capture mode forces the aclk gate open
+      if (axi.aclken === 1'b1 || capture) axi_edge(axi, port);
 
       // samples for the requests in flight
       if (!reset_edge) begin
@@ -823,8 +875,11 @@ package aqm_model_pkg;
       bit lanes_ready;
 
       for (int l = 0; l < 2; l++) begin
-        ready[l] = core_known && sync_second && init_count >= INIT_CYCLES;
+        ready[l] = core_known && !reset_held && init_count >= INIT_CYCLES;
         rsp[l]   = '0;
+        rsp_pool_known[l]   = 1;
+        rsp_mark_known[l]   = 1;
+        rsp_reason_loose[l] = 0;
         for (int i = 0; i < flight[l].size(); i++) begin
           aqm_request r = flight[l][i];
           if (edge_count - r.taken == 5) begin
@@ -834,12 +889,16 @@ package aqm_model_pkg;
             rsp[l].hdrm   = r.hdrm;
             rsp[l].pool   = 2'(r.pool);
             rsp[l].reason = 3'(r.reason);
+            rsp_pool_known[l]   = r.pool_known;
+            rsp_mark_known[l]   = r.mark_known;
+            rsp_reason_loose[l] = r.reason_loose;
           end
         end
       end
       lanes_ready = ready[0] && ready[1];
 
       axi_known       = core_known && axi_reset_seen;
+      response_known  = !capture || !busy;
       axi_out.awready = awready_reg && lanes_ready;
       axi_out.wready  = wready_reg && lanes_ready;
       axi_out.arready = arready_reg && lanes_ready;

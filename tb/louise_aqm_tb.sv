@@ -66,6 +66,7 @@ package louise_aqm_tb_pkg;
     // ========================================================================
 
     logic        rst_n_drv;
+    logic        scan_mode_drv;
     req_t        req_drv [2];
     deq_t        deq_drv [2];
     axi_in_t     axi_drv;
@@ -76,6 +77,8 @@ package louise_aqm_tb_pkg;
     // ========================================================================
 
     aqm_model    model;
+    bit          capture;
+    int          aclken_hold;
     bit          random_start;
     bit          together;
     string       test;
@@ -244,13 +247,16 @@ package louise_aqm_tb_pkg;
             // Every field is 0 in a cycle without a response, so all are compared
             if (seen_rsp[l].admit !== model.rsp[l].admit)
               mismatch({p, "_rsp_admit"}, model.rsp[l].admit, seen_rsp[l].admit);
-            if (seen_rsp[l].mark !== model.rsp[l].mark)
+            if (model.rsp_mark_known[l] && seen_rsp[l].mark !== model.rsp[l].mark)
               mismatch({p, "_rsp_mark"}, model.rsp[l].mark, seen_rsp[l].mark);
             if (seen_rsp[l].hdrm !== model.rsp[l].hdrm)
               mismatch({p, "_rsp_hdrm"}, model.rsp[l].hdrm, seen_rsp[l].hdrm);
-            if (seen_rsp[l].pool !== model.rsp[l].pool)
+            if (model.rsp_pool_known[l] && seen_rsp[l].pool !== model.rsp[l].pool)
               mismatch({p, "_rsp_pool"}, model.rsp[l].pool, seen_rsp[l].pool);
-            if (seen_rsp[l].reason !== model.rsp[l].reason)
+            if (model.rsp_reason_loose[l]) begin
+              if (!(seen_rsp[l].reason inside {3'(R_WRED), 3'(R_POOL)}))
+                fail($sformatf("port %s_rsp_reason seen %0d, expected WRED or POOL", p, seen_rsp[l].reason));
+            end else if (seen_rsp[l].reason !== model.rsp[l].reason)
               mismatch({p, "_rsp_reason"}, model.rsp[l].reason, seen_rsp[l].reason);
           end
         end
@@ -264,6 +270,9 @@ package louise_aqm_tb_pkg;
           mismatch("s_axi_wready", model.axi_out.wready, seen_axi.wready);
         if (seen_axi.arready !== model.axi_out.arready)
           mismatch("s_axi_arready", model.axi_out.arready, seen_axi.arready);
+      end
+
+      if (model.core_known && model.axi_known && model.response_known) begin
         if (seen_axi.bvalid !== model.axi_out.bvalid)
           mismatch("s_axi_bvalid", model.axi_out.bvalid, seen_axi.bvalid);
         else if (model.axi_out.bvalid && seen_axi.bresp !== model.axi_out.bresp)
@@ -338,7 +347,7 @@ package louise_aqm_tb_pkg;
     // ========================================================================
 
     function void at_edge();
-      last_aclk      = axi_drv.aclken;
+      last_aclk      = axi_drv.aclken || capture;
       axi_reset_edge = last_aclk && !axi_drv.aresetn;
 
       for (int g = 0; g < 64; g++) begin
@@ -660,12 +669,16 @@ package louise_aqm_tb_pkg;
       edge_no++;
       prev_axi_known  = model.axi_known;
       prev_core_known = model.core_known;
-      model.step(rst_n_drv, req_drv[0], deq_drv[0], req_drv[1], deq_drv[1], axi_drv);
+      model.step(rst_n_drv, req_drv[0], deq_drv[0], req_drv[1], deq_drv[1], axi_drv, scan_mode_drv, seen_axi);
       at_edge();
     endfunction
 
     // checks of the cycle that began at the edge, then the drives for the next edge
     task at_negedge();
+      if (model.open_count > 0) begin
+        fail({"bench: ", model.open_reason});
+        finish_fail();
+      end
       compare_outputs();
       check_protocol();
       check_xoff();
@@ -676,7 +689,7 @@ package louise_aqm_tb_pkg;
       end
 
       axi_agent();
-      axi_drv.aclken = !axi_drv.aclken;
+      axi_drv.aclken = (aclken_hold < 0) ? !axi_drv.aclken : aclken_hold[0];
       lane_agent(0);
       lane_agent(1);
       ->cycle_done;
@@ -731,7 +744,7 @@ package louise_aqm_tb_pkg;
     task wr(logic [15:0] addr, logic [31:0] data);
       logic [1:0] resp;
       axi_write(addr, data, resp);
-      if (resp != 2'(OKAY)) fail($sformatf("write of 0x%08h to 0x%04h answered %0d", data, addr, resp));
+      if (!capture && resp != 2'(OKAY)) fail($sformatf("write of 0x%08h to 0x%04h answered %0d", data, addr, resp));
     endtask
 
     task expect_read(logic [15:0] addr, logic [31:0] value, int resp_expected = OKAY);
@@ -1224,7 +1237,7 @@ package louise_aqm_tb_pkg;
         0, 3:    addr = counter + 16'(4 * g);
         1:       addr = counter + 16'(4 * ((g + 63) % 64));
         2:       addr = A_ERRORS;
-        4:       addr = headroom ? A_HDRM_POOL_USAGE : A_POOL_USAGE + 16'(4 * (g % 3));
+        4:       addr = headroom ? A_HDRM_POOL_USAGE : A_POOL_USAGE + 16'(4 * (g % 4));
         5:       addr = A_PORT_COUNT_A + 16'(4 * (g % 16));
         6:       addr = A_PORT_COUNT_B + 16'(4 * (g % 16));
         default: addr = (g < 32) ? A_XOFF_LOW : A_XOFF_HIGH;
@@ -1250,11 +1263,17 @@ package louise_aqm_tb_pkg;
       wr(A_ERRORS, 'hFF);
       for (int c = 0; c < 3; c++) set_entry(0, c, 'h1FFFF, 'h1FFFF, 'h1FFFF, 'h1FFFF, 0, 0, 0, 0, 0, 0);
       set_pool(3, headroom ? 0 : FULL_SCALE);
+      if (!headroom) for (int k = 0; k < 3; k++) set_pool(k, FULL_SCALE);
       set_shared(FULL_SCALE, headroom ? target - 200 : 0, 0, 3, 0, 0);
       run(8);
 
       for (int g = 0; g < 64; g++) begin
-        if (!headroom) set_entry_control(0, 0, 0, 0, 0, g % 3);
+        // Every pool climbs in turn. The XOFF pool is one that no group
+        // charges at the time, so that no group pauses.
+        if (!headroom) begin
+          set_entry_control(0, 0, 0, 0, 0, g % 4);
+          wr(A_XOFF_CONFIG, ((g + 2) % 4) << 4);
+        end
         for (int i = 0; i < per_lane; i++) begin
           for (int l = 0; l < 2; l++) begin
             put_req(l, 8'(16 * (g % 16) + 4 * l + g / 16), 36, headroom ? NO_EXPECT : R_NONE, 1, g / 2, g[0]);
@@ -1922,7 +1941,7 @@ package louise_aqm_tb_pkg;
     task test_fields();
       logic [31:0] data;
       logic [1:0]  resp;
-      int          wred_before, hdrm_before_count, seen_set;
+      int          wred_before, hdrm_before_count, seen_set, marks_before;
       bit          xoff_was;
       int          illegal_cells [4] = '{0, 37, 48, 63};
 
@@ -2043,6 +2062,23 @@ package louise_aqm_tb_pkg;
       run(8);
       empty_queue(8'h40);
 
+      // Half a count in the average, then weight 0, which must give the
+      // occupancy exactly: the rounding term sees no bit above the weight.
+      set_entry(5, 0, 'h1FFFF, 6, 'h1FFFF, 'h1FFFF, 0, 0, 0, 0, 0, 0);
+      set_weight(5, 1);
+      for (int l = 0; l < 2; l++) set_queue_profile(l, 8'h41, 5);
+      marks_before = marked;
+      for (int i = 0; i < 4; i++) begin
+        if (i == 2) set_weight(5, 0);
+        for (int l = 0; l < 2; l++) put_req(l, 8'h41, (i < 2) ? 3 : 1, R_NONE);
+        tick();
+        run(8);
+      end
+      if (marked - marks_before != 2)
+        fail($sformatf("weight 0 after half a count: %0d of the 2 last packets marked", marked - marks_before));
+      for (int l = 0; l < 2; l++) set_queue_profile(l, 8'h41, 0);
+      empty_queue(8'h41);
+
       // counters at full scale; lane B overfills one queue on purpose
       occupancy_clean = 0;
       set_pool(0, 0);
@@ -2155,12 +2191,128 @@ package louise_aqm_tb_pkg;
       drain_and_check();
     endtask
 
+    // ========================================================================
+    // Test: scan capture mode
+    // ========================================================================
+
+    // rst_n falls only at an edge without an AXI beat offered, because the
+    // specification does not say whether such a beat is taken
+    task capture_reset(int cycles);
+      int n = 0;
+      while (axi_drv.awvalid || axi_drv.wvalid || axi_drv.arvalid) begin
+        tick();
+        if (++n > 100) begin
+          fail("bench: AXI beats offered for 100 cycles before a core reset");
+          finish_fail();
+        end
+      end
+      core_reset(cycles);
+    endtask
+
+    function void capture_traffic(int cells_mode_value);
+      for (int l = 0; l < 2; l++) begin
+        traffic_realistic(l);
+        p_req[l]        = 80;
+        p_deq[l]        = 35;
+        p_hot[l]        = 10;
+        port_high[l]    = 3;
+        p_lossless[l]   = 60;
+        cells_mode[l]   = cells_mode_value;
+        buffer_limit[l] = 200;
+      end
+    endfunction
+
+    // Every pool stays at size 0, so that no decision depends on the profile
+    // table, whose content capture mode leaves open.
+    task test_scan_capture();
+      int          w;
+      logic [15:0] reads [4] = '{A_ID, A_STATUS, A_HDRM_GROUP_LIMIT, A_INGRESS_HEADROOM + 16'h0004};
+
+      aclken_hold = 1;
+      bring_up();
+
+      // aclk gate forced open: beats and an AXI reset at edges with s_axi_aclken low
+      aclken_hold = 0;
+      run(2);
+      w = axi_push(1, A_HDRM_GROUP_LIMIT, 123, 4'hF, 0, 40, 0);
+      run(4);
+      if (seen_axi.awready !== 1'b0 || seen_axi.arready !== 1'b0 || seen_axi.wready !== 1'b1)
+        fail("write address not taken with s_axi_aclken low in capture mode");
+      axi_reset(1);
+      if (!op_aborted[w]) fail("write address held across an AXI reset with s_axi_aclken low");
+      w = axi_push(1, A_HDRM_GROUP_LIMIT, 124, 4'hF, 40, 0, 0);
+      run(4);
+      if (seen_axi.wready !== 1'b0 || seen_axi.arready !== 1'b0 || seen_axi.awready !== 1'b1)
+        fail("write data not taken with s_axi_aclken low in capture mode");
+      axi_reset(1);
+      run(2);
+      if (seen_axi.awready !== 1'b1 || seen_axi.wready !== 1'b1 || seen_axi.arready !== 1'b1)
+        fail("AXI ready outputs low after an AXI reset with s_axi_aclken low");
+
+      // issued with s_axi_aclken high, response accepted with it low
+      aclken_hold = 1;
+      w = axi_push(1, A_HDRM_GROUP_LIMIT, 150, 4'hF, 0, 0, 6);
+      while (!(wr_id == w && wr_aw_done && wr_w_done)) tick();
+      aclken_hold = 0;
+      axi_wait(w);
+      run(2);
+      aclken_hold = 1;
+
+      // headroom limits, and words whose effect is not judged here
+      wr(A_HDRM_POOL_SIZE, 1200);
+      wr(A_XOFF_CONFIG, 'h32);
+      wr(A_PORT_ALPHA, 2);
+      set_queue_profile(0, 8'h05, 3);
+      set_weight(2, 5);
+      wr(entry_address(1, 0, 'h14), 'h1234);
+      foreach (reads[i]) void'(axi_push(0, reads[i], 0, 0));
+      axi_settle();
+
+      // lossless traffic charged to headroom, lossy and illegal requests dropped
+      capture_traffic(2);
+      axi_random_timing = 1;
+      run(200);
+      void'(axi_push(1, A_HDRM_GROUP_LIMIT, 60, 4'hF));
+      run(150);
+      void'(axi_push(1, A_HDRM_POOL_SIZE, 250, 4'hF));
+      run(150);
+
+      // AXI reset alone at an edge with s_axi_aclken low, traffic untouched
+      aclken_hold = 0;
+      axi_reset(1);
+      run(3);
+      aclken_hold = 1;
+      capture_traffic(3);
+      run(100);
+
+      // core resets of the minimum length and one cycle more in mid-traffic,
+      // the last one from the execution edge of a write on
+      for (int i = 0; i < 3; i++) begin
+        int len = (i == 1) ? 4 : 3;
+        if (i == 2) begin
+          w = axi_push(1, A_HDRM_POOL_SIZE, 900, 4'hF);
+          while (!(wr_id == w && wr_aw_done && wr_w_done)) tick();
+        end
+        capture_reset(len);
+        wait_ready();
+        run(20);
+        wr(A_HDRM_GROUP_LIMIT, 80 * (i + 1));
+        wr(A_HDRM_POOL_SIZE, 400 * (i + 1));
+        for (int l = 0; l < 2; l++) stray_left[l] = 2;
+        run(150);
+      end
+      axi_random_timing = 0;
+      drain();
+    endtask
+
     function void setup();
       if (!$value$plusargs("test=%s", test)) test = "workload";
       if (!$value$plusargs("seed=%d", seed)) seed = 1;
       if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 1;
       if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
       random_start = $test$plusargs("random_start");
+      capture      = (test == "scan_capture");
+      aclken_hold  = -1;
       together     = $test$plusargs("together");
       void'($urandom(seed));
 
@@ -2230,6 +2382,7 @@ package louise_aqm_tb_pkg;
       axi_drv.aresetn = random_start ? 1'b1 : 1'b0;
       axi_drv.wstrb   = 4'hF;
       rst_n_drv       = random_start ? 1'b1 : 1'b0;
+      scan_mode_drv   = capture;
 
     endfunction
 
@@ -2245,6 +2398,7 @@ package louise_aqm_tb_pkg;
         "resets":     test_resets(together);
         "fields":     test_fields();
         "random":     test_random();
+        "scan_capture": test_scan_capture();
         default: begin
           fail({"unknown test ", test});
           finish_fail();
@@ -2276,6 +2430,7 @@ module louise_aqm_tb;
   louise_aqm_bench bench;
   logic        clk;
   logic        rst_n_drv;
+  logic        scan_mode_drv;
   req_t        req_drv [2];
   deq_t        deq_drv [2];
   axi_in_t     axi_drv;
@@ -2296,7 +2451,7 @@ module louise_aqm_tb;
   louise_aqm dut (
     .clk             (clk),
     .rst_n           (rst_n_drv),
-    .scan_mode       (1'b0),
+    .scan_mode       (scan_mode_drv),
     .scan_en         (1'b0),
     .scan_in         (8'h00),
     .scan_out        (scan_out),
@@ -2375,10 +2530,11 @@ module louise_aqm_tb;
 
   // Drives move a quarter period after the falling edge, once the test code has set them.
   task automatic apply_drives();
-    rst_n_drv = bench.rst_n_drv;
-    req_drv   = bench.req_drv;
-    deq_drv   = bench.deq_drv;
-    axi_drv   = bench.axi_drv;
+    rst_n_drv     = bench.rst_n_drv;
+    scan_mode_drv = bench.scan_mode_drv;
+    req_drv       = bench.req_drv;
+    deq_drv       = bench.deq_drv;
+    axi_drv       = bench.axi_drv;
   endtask
 
   initial begin
