@@ -180,9 +180,11 @@ or this initialization lasts, the AXI slave holds its ready outputs low, and a t
 SLVERR without writing.
 
 The minimum length of ``rst_n`` is three ``clk`` cycles. A low pulse of three cycles spans at least two edges that
-sample it cleanly, which give the second stage one cycle at 0 and so one reset edge. One reset edge clears every
-pipeline register, every counter and the register file's handshake state, because all of them are reset
-synchronously and none holds state across the reset.
+sample it cleanly, which hold the second stage at 0 for two cycles and so give two reset edges. These clear every
+pipeline register, every counter and the register file's handshake state. One reset edge alone is not enough:
+the data registers of the decision stage carry no reset, so after a single edge ``rsp_hdrm`` or ``rsp_mark`` can
+read 1 while ``rsp_valid`` is 0. The same minimum holds in scan capture mode, where ``rst_n`` reaches the core
+reset directly.
 
 5.2 AXI reset
 -------------
@@ -196,11 +198,17 @@ reset alone leaves the configuration and traffic as they were.
 6. Test
 =======
 
-The block has full scan in eight chains balanced within 2%, stitched by location after global placement, with
-SDFH scan flops. Once the clock tree is built, each chain is ordered again so that the flops of one clock leaf
-follow each other, which keeps the skew between leaves off most scan links and so saves hold buffers. A chain
-keeps its flops, its first flop and its last flop, and never ends on the first stage of the reset synchronizer. The scan ports stand in the RTL
-with the outputs tied low until the chains are stitched. Shift runs at 100 MHz.
+The block has full scan in eight chains balanced within 2%, stitched by location after global placement, with SDFH
+scan flops. Once the clock tree is built, each chain is ordered again so that the flops of one clock leaf follow
+each other, which keeps the skew between leaves off most scan links and so saves hold buffers. A chain keeps its
+flops, its first flop and its last flop, and never ends on the first stage of the reset synchronizer. The scan
+ports stand in the RTL with the outputs tied low until the chains are stitched. Shift runs at 100 MHz.
+
+In capture mode (``scan_mode`` high, ``scan_en`` low) only what the three changes of section 2 imply is specified.
+A test program must not rely on the rest: what the profile table holds after a register write (every entry's gate
+is open, so an entry follows the write bus), and so every decision that reads the table (admission to a shared
+pool, its pool and mark, and whether a lossy drop is reported as WRED or POOL); the response fields of an AXI
+transfer and the edge at which its response is raised; and a change of mode during operation.
 
 7. Floorplan
 ============
@@ -332,12 +340,14 @@ Run                                            Covers
                                                usage, a reset with a full buffer
 ``+test=axi``                                  Access during and right after a core reset, a transfer taken just
                                                before one, AXI reset with BVALID or RVALID high, mixed colors
-``+test=resets``, three variants               Each reset alone and both together at their minimum length, swept
-                                               over the cycles of a transfer, two of them from a random start state
+``+test=resets``, two variants                 Each reset alone and both together at their minimum length, swept
+                                               over the cycles of a transfer, from a random start state
 ``+test=fields``                               Illegal lengths and colors, field extremes, counters at 0 and full
                                                scale, XOFF hysteresis and two pauses, lossless never dropped, a
                                                burst, an idle period and a single packet
 ``+test=random``, three seeds                  Random configuration, traffic, AXI operations and resets
+``+test=scan_capture``                         Capture mode: reset synchronizer bypassed, every clock gate and the
+                                               ``aclk`` gate open, traffic, AXI transfers and resets
 =============================================  ===================================================================
 
 The RTL is frozen at commit e16cd59. Any later change to it names the report, review finding or failing test that
