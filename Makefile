@@ -29,7 +29,7 @@ COMMON := $(LIB)/common.tcl $(BLOCK_DIR)/setup.tcl $(SDC)
 
 .PHONY: all synth rules floorplan scan power global_place place cts global_route route final eco \
         ci-flow check-floorplan check-rules check-slvt check-utilization check-clock check-scan checks \
-        check-spoiled views check-views check-views-spoiled signoff-layout versions clean FORCE
+        check-spoiled views check-views check-views-spoiled signoff-layout picture versions clean FORCE
 all: eco
 
 synth:        $(BUILD)/01_synth.v
@@ -215,6 +215,16 @@ check-views:
 # check-views must fail on views spoiled with one fault each
 check-views-spoiled:
 	bash tests/cases/views_spoil.sh $(VIEWS) $(CHECK_VIEWS_DIR)/spoiled THREADS=$(THREADS)
+
+# ----- placement picture ----------------------------------------------------
+# Reads the routed DEF as it stands and builds nothing
+PICTURE_DEF ?= $(BUILD)/11_eco.def
+picture:
+	@test -f $(PICTURE_DEF) || { echo "picture: FAIL no $(PICTURE_DEF), make eco writes it"; exit 1; }
+	@mkdir -p doc/pictures
+	$(PYTHON_EXE) scripts/placement_picture.py \
+	  $(foreach tag,$(CELL_TAGS),--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	  --lef $(PLATFORM)/lef/fakeregfile_128x64.lef $(PICTURE_DEF) doc/pictures/placement.png
 
 # ----- checks ---------------------------------------------------------------
 CHECK_LAYOUT ?= $(BUILD)/11_eco
