@@ -29,7 +29,7 @@ COMMON := $(LIB)/common.tcl $(BLOCK_DIR)/setup.tcl $(SDC)
 
 .PHONY: all synth rules floorplan scan power global_place place cts global_route route final eco \
         ci-flow check-floorplan check-rules check-slvt check-utilization check-clock check-scan checks \
-        check-spoiled views check-views check-views-spoiled signoff-layout picture versions clean FORCE
+        check-spoiled clock-corners views check-views check-views-spoiled signoff-layout picture versions clean FORCE
 all: eco
 
 synth:        $(BUILD)/01_synth.v
@@ -255,6 +255,14 @@ check-clock: $(CHECK_LAYOUT).odb
 	CHECK_DB=$(CHECK_LAYOUT).odb CHECK_SPEF=$(CHECK_LAYOUT).spef $(PNR_RUN) scripts/check_clock.tcl \
 	  > $(BUILD)/check_clock.log 2>&1 || { grep '^clock' $(BUILD)/check_clock.log; exit 1; }
 	@grep '^clock' $(BUILD)/check_clock.log
+
+# Insertion delay and skew at every corner, for the chip's clock tree
+clock-corners: $(CHECK_LAYOUT).odb
+	@for corner in slow typical fast; do \
+	  CHECK_CORNER=$$corner CHECK_DB=$(CHECK_LAYOUT).odb CHECK_SPEF=$(CHECK_LAYOUT).spef $(PNR_RUN) \
+	    scripts/check_clock.tcl > $(BUILD)/check_clock.$$corner.log 2>&1 || exit 1; \
+	  grep '^clock' $(BUILD)/check_clock.$$corner.log; \
+	done
 
 # The chains as ordered after the clock tree are the reference for the
 # shift test on the final netlist

@@ -11,9 +11,16 @@ foreach name {CHECK_DB CHECK_SPEF BLOCK_DIR SDC_FILE} {
 source $::env(BLOCK_DIR)/setup.tcl
 source $::env(BLOCK_DIR)/clock.tcl
 
-# The slow corner alone, so that no arrival mixes corners
+# One corner alone, so that no arrival mixes corners. The limits are set at
+# the slow corner; the others are read for the chip's tree.
+set corner slow
+if {[info exists ::env(CHECK_CORNER)]} { set corner $::env(CHECK_CORNER) }
+if {$corner ni {slow typical fast}} {
+  puts "clock FAIL: no corner $corner"
+  exit 1
+}
 read_db $::env(CHECK_DB)
-foreach lib $slow_libs {
+foreach lib [set ${corner}_libs] {
   read_liberty $lib
 }
 set ::clock_tree_built 1
@@ -62,5 +69,5 @@ foreach clock [dict keys $limits] {
   puts [format "clock %-4s              latest   %6.1f ps at %s" $clock $latest $last_pin]
 }
 
-puts "clock summary: $checked checks, $failures failed, slow corner, late arrivals with derates, on $::env(CHECK_DB)"
+puts "clock summary: $checked checks, $failures failed, $corner corner, late arrivals with derates, on $::env(CHECK_DB)"
 exit [expr {$failures > 0}]
