@@ -1,0 +1,289 @@
+..
+   ===========================================================================
+   integration.rst  Louise-AQM views, pins, clocks and budgets for the chip
+   ===========================================================================
+
+##########################################
+Louise-AQM Integration Notes
+##########################################
+
+1. Block
+========
+
+Louise-AQM is one flat ASAP7 block, top ``louise_aqm``, of 73,883 placed cells and eight ``fakeregfile_128x64`` macros on
+a die of 168.48 x 129.6 um. It runs ``clk`` at 850 MHz (1,176 ps). The sign-off command gave SIGNOFF PASS on the
+routed layout with +61.2 ps of setup slack at SS and +9.0 ps of hold slack at FF (run 11). Runs are named by their
+number in Louise-AQM Runs. The ports and registers are those of the Louise-AQM Interface.
+
+2. Views
+========
+
+The hand-off views are written into ``build/louise_aqm/views`` from the routed repair and are listed below.
+
+=============  ==============================  ===================  =================================================
+View           Files                           Corners, modes       Leaves out
+=============  ==============================  ===================  =================================================
+Layout         ``louise_aqm.gds``                                   The macros' layout, since the kit has none and
+                                                                    they stay empty cells
+Abstract       ``louise_aqm.lef``                                   Cells and wires, which it gives as obstructions,
+                                                                    and cut layers
+Netlist        ``louise_aqm.v``                                     Fill, taps and supply connections
+Timing model   ``louise_aqm_<corner>.lib``     slow, typical, fast  Shift mode, power and the input driver
+                                               in func mode
+Parasitics     ``louise_aqm_<corner>.spef``    slow, typical, fast  Any spread of wire RC between corners
+Constraints    ``louise_aqm_<mode>.sdc``       func, shift          The chip's clocks and paths
+=============  ==============================  ===================  =================================================
+
+The netlist is the final one, with the eight scan chains stitched. The corners are SS (0.63 V, 100 C), TT (0.70 V,
+25 C) and FF (0.77 V, 0 C). The timing models are written without a driving cell, because the driver that the block
+assumed (``BUFx4_ASAP7_75t_R``) would count into every arc. The kit has one set of extraction rules, so the three
+parasitic files hold the same wires. The constraints are those of the block and suit a flat analysis of the chip
+with the netlist and parasitics above.
+
+The views are rebuilt with the targets below. ``make signoff`` rebuilt the block from a fresh clone and signed it off
+in 28 minutes on four threads a tool (run 11).
+
+====================  ======================================================================================
+Target                Result
+====================  ======================================================================================
+``make eco``          Synthesis through the routed repair under ``build/louise_aqm``
+``make views``        The views above, from the routed repair
+``make signoff``      Both of the above, then the sign-off command on every check and the project's checks
+``make checks``       Rules, SLVT share, utilization, insertion delay and skew, shift through every chain
+====================  ======================================================================================
+
+The macros have a typical Liberty view only, which every corner reads with a 10% derate. Timing of any path that
+touches a macro is therefore an estimate at every corner, in the sign-off slack and in the timing models alike
+(run 11). The earliest ``clk`` sinks are the macros' clock pins (section 6), so the insertion delay also rests on
+the typical view's pin load. The macros' power is the planning figure of 4 mW each, and the power and drop of section 12
+rest on it.
+
+3. Pins
+=======
+
+The 318 signal pins are listed below by group. The lane pins lie in a band 24 um high at mid-height of their edge
+(y = 52.8 to 76.8 um), between the macro pairs. The clock and reset pins lie within 6 um of the middle of the
+south edge (x = 81.24 to 87.24 um). Every pin keeps off the span of the M5 and M6 supply straps on its edge
+(run 03).
+
+======================================================  ========  ==========  =====
+Group                                                   Side      Layer       Pins
+======================================================  ========  ==========  =====
+``a_req_*``                                             west      M4, M6      24
+``a_deq_*``                                             west      M4, M6      25
+``a_rsp_*``, ``a_ready``                                west      M4, M6      10
+``b_req_*``                                             east      M4, M6      24
+``b_deq_*``                                             east      M4, M6      25
+``b_rsp_*``, ``b_ready``                                east      M4, M6      10
+``pfc_xoff[63:0]``                                      north     M5          64
+``s_axi_*``                                             north     M5          116
+``clk``, ``rst_n``                                      south     M5          2
+``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``   south     M5          18
+======================================================  ========  ==========  =====
+
+4. Supply
+=========
+
+The supply pins ``VDD`` and ``VSS`` are the straps of the M8 and M9 mesh, listed below. The pitch is that
+of one net, and VDD and VSS alternate every 4.0 um. VSS straps are centred at 2.0 + 8k um and VDD straps at
+6.0 + 8k um, counted from the south edge on M8 and from the west edge on M9.
+
+=====  ==========  ======  =======  ======  ======  ==============
+Layer  Direction   Width   Spacing  Pitch   Offset  Straps per net
+=====  ==========  ======  =======  ======  ======  ==============
+M8     horizontal  1.6 um  2.4 um   8.0 um  2.0 um  16
+M9     vertical    1.6 um  2.4 um   8.0 um  2.0 um  21
+=====  ==========  ======  =======  ======  ======  ==============
+
+The chip feeds the block on the M9 straps, as the drop analysis of section 12 does. Where M8 and M9 straps of the
+chip meet the block, they keep these centre lines.
+
+5. Keep-out and reserved tracks
+===============================
+
+The keep-out is a square of 12 x 12 um at x = 50.16 to 62.16 um and y = 58.80 to 70.80 um. The chip places its
+process monitor there, a ring oscillator drawn on M1 to M3. The block has no cell, row, rail, wire or via on M1 to
+M3 inside the square. Its cells and rails end at the edge of the square, so the monitor keeps the kit's spacing to
+that edge. The signal wires and supply straps on M4 and above pass over the square.
+
+One M7 track in four is reserved for the chip's routes across the block. The M7 tracks are vertical at a pitch of
+0.064 um from x = 0.016 um, so the 659 reserved tracks are centred at x = 0.016 + 0.256k um (k = 0 to 658) and run
+the full height of the die. The block has no wire, via or pin on them. The router keeps its spacing to each, and
+the block's M7 supply straps take the middle track between two reserved ones. The rule check found no violation
+on the routed layout (run 11). The chip may route north to south on these tracks with wires one track
+wide (0.032 um), without vias to M6 or M8 inside the outline, since the block's wires and straps occupy both
+layers there.
+
+The abstract leaves the reserved tracks and the keep-out on M1 to M3 free for the chip's router (the Louise-AQM
+Specification, section 10). Its obstructions follow the block's own metal layer by layer, merged across small
+gaps, and on M7 they are merged only along the tracks, so that a chip wire one track wide keeps the kit's spacing
+on every reserved track. ``make check-views`` places the block from the abstract in a parent 2.048 um larger on
+each side, routes one wire on every reserved track with the router held to M7, and checks that the abstract covers
+every shape of the block's GDS on M1 to M7 and holds nothing in the keep-out on M1 to M3 (run 08).
+
+6. Clocks
+=========
+
+``clk`` enters on M5 at the south middle of the block and drives every register and macro. The insertion delay
+from the pin to the earliest and the latest sink, and the skew, are listed below for each corner, as late arrivals
+with the derates of the constraints (``make clock-corners``, run 11). The limits of the specification apply at SS.
+
+======  ========  ===================  ===================  ========  ===============
+Corner  Clock     Earliest sink        Latest sink          Skew      Limits
+======  ========  ===================  ===================  ========  ===============
+SS      ``clk``   188.4 ps             229.2 ps             40.8 ps   350 ps, 80 ps
+SS      ``aclk``  204.6 ps             214.6 ps             10.0 ps   420 ps, 80 ps
+TT      ``clk``   140.3 ps             167.4 ps             27.1 ps
+TT      ``aclk``  150.2 ps             158.2 ps             8.0 ps
+FF      ``clk``   114.2 ps             136.7 ps             22.4 ps
+FF      ``aclk``  120.7 ps             127.3 ps             6.7 ps
+======  ========  ===================  ===================  ========  ===============
+
+The earliest ``clk`` sinks are the macros' clock pins, which are clocked one tree level ahead of their nearest
+leaf. The chip's clock tree balances its arrival at the ``clk`` pin against these delays at each corner, and the
+timing models of the same corner hold them in their arcs. The block was timed with 28 ps of setup and 8 ps of hold
+uncertainty on both clocks.
+
+``aclk`` is made inside the block by one clock gate on ``clk`` (``u_shared/u_aclk_gate``), whose enable is
+``s_axi_aclken``. The chip drives ``s_axi_aclken`` high in the ``clk`` cycle that ends with an ``aclk`` rising
+edge, in every second cycle, from the same divider phase that clocks its AXI master. The enable reaches the gate
+through buffers only and is timed on ``clk``. ``aclk`` keeps the high phase of ``clk``. It rises on every second
+``clk`` edge, the one that ``s_axi_aclken`` opens, falls with the next falling edge of ``clk`` and stays low
+through the following ``clk`` cycle. It thus runs at 425 MHz on edges 1, 2 and 5 of ``clk``, and every transfer
+between the two clocks is a timed path without a synchronizer.
+
+7. Resets and initialization
+============================
+
+The block has two resets, which act independently and are listed below.
+
+=================  ===============================  ===================================  ======================
+Reset              Timing                           Minimum length                       Clears
+=================  ===============================  ===================================  ======================
+``rst_n``          Asynchronous, low active,        3 ``clk`` cycles                     Lanes, counters,
+                   synchronized inside                                                   profile table,
+                                                                                         registers
+``s_axi_aresetn``  Synchronous to ``aclk``, timed   1 ``aclk`` edge with                 AXI slave, its held
+                   as an AXI input                  ``s_axi_aclken`` running             beats and response
+=================  ===============================  ===================================  ======================
+
+The core reset lasts from two edges after ``rst_n`` is first sampled low to two edges after it is sampled high.
+Let *L* be its last edge. Each lane then writes zeros to its memories at edges *L* + 1 to *L* + 128, and
+``a_ready`` and ``b_ready`` rise after edge *L* + 129. The AXI ready outputs stay low through the reset and the
+128 cycles of initialization, and a transfer whose execution falls there ends with SLVERR and writes nothing.
+
+After a core reset every pool size is 0, so every ``pfc_xoff`` bit is set from edge *L* + 1 until the pools are
+configured. Lossy requests are dropped as ``POOL`` and lossless ones as ``HEADROOM`` until the pools and the
+headroom limits are written. An AXI reset leaves the configuration, the counters and the traffic as they were.
+
+8. Port budgets
+===============
+
+The chip must meet the port budgets below, which are the specification's limits. An input budget is the latest
+arrival at the pin after the clock edge, and an output budget is the time that the path in the chip takes after the
+pin before the capturing edge. Both are measured from the mean clock arrival at the block's registers. Every
+minimum delay is 0. The block assumed a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each output.
+
+============================================  ========  ========  =====================
+Ports                                         Input     Output    Clock
+============================================  ========  ========  =====================
+``a_req_*``, ``b_req_*``                      470 ps              ``clk``
+``a_deq_*``, ``b_deq_*``                      590 ps              ``clk``
+``a_rsp_*``, ``b_rsp_*``                                500 ps    ``clk``
+``a_ready``, ``b_ready``                                500 ps    ``clk``
+``pfc_xoff``                                            640 ps    ``clk``
+``s_axi_aclken``                              850 ps              ``clk``
+Other ``s_axi_*``                             850 ps    850 ps    ``aclk``
+``rst_n``, ``scan_mode``, ``scan_en``,        590 ps              ``clk``
+``scan_in``
+``scan_out``                                            500 ps    ``clk``
+Every port, shift mode                        4 ns      4 ns      ``clk`` at 10 ns
+============================================  ========  ========  =====================
+
+The clock arrivals of the port registers lie within 13.7 ps (``clk``) and 4.9 ps (``aclk``) of their mean at SS
+(run 11). ``rst_n`` is sampled like data by the reset synchronizer, and its path there is bounded by one ``clk``
+period from the outside clock edge, so the chip may assert and release it asynchronously to ``clk``.
+
+9. AXI port in chip timing
+==========================
+
+The AXI registers are on ``aclk`` inside the block, but the timing models give every ``s_axi_*`` arc against the
+``clk`` pin, since ``aclk`` has no pin. A chip-level analysis with a model therefore checks these paths in one
+``clk`` cycle unless told otherwise. The chip gives the paths between its AXI master and every ``s_axi_*`` pin
+except ``s_axi_aclken`` a setup multiplier of 2 and a hold multiplier of 1, counted in ``clk`` cycles, as below.
+``s_axi_aclken`` stays a single-cycle path on ``clk``.
+
+.. code-block:: tcl
+
+   set_multicycle_path -setup 2 -end   -to      $aqm_axi_inputs
+   set_multicycle_path -hold  1 -end   -to      $aqm_axi_inputs
+   set_multicycle_path -setup 2 -start -through $aqm_axi_outputs
+   set_multicycle_path -hold  1 -start -through $aqm_axi_outputs
+
+Here ``aqm_axi_inputs`` holds the ``s_axi_*`` input pins of the instance without ``s_axi_aclken``, and
+``aqm_axi_outputs`` its ``s_axi_*`` output pins. The multipliers hold only while ``s_axi_aclken`` and the master's
+clock share one divider phase (section 6). A flat analysis with the functional constraints of the views creates
+``aclk`` on the gate and needs no multiplier.
+
+10. Traffic manager
+===================
+
+The traffic manager that drives the lanes must keep the rules below (the Louise-AQM Interface, sections 3.4 and
+3.5, and the Louise-AQM Specification, section 9).
+
+1. When ``a_ready`` or ``b_ready`` falls, every request of the lane without a response is cancelled. The traffic
+   manager discards every packet that the slice holds for the lane and sends no dequeue update for them.
+2. Each dequeue update returns the ``pool`` and ``hdrm`` of the packet's response with the request's own fields,
+   so every counter gets back exactly what it was charged.
+3. The pool sizes leave 360 cells of the buffer unallocated. A decision does not see the packets that both lanes
+   admitted in the five cycles before it, and ten packets of 36 cells can overrun a pool or a queue threshold.
+4. ``HDRM_GROUP_LIMIT`` covers the data that the link delivers after the pause leaves the chip, and
+   ``HDRM_POOL_SIZE`` covers the groups that can pause at once. The block sets a group's XOFF 7 edges after the
+   request that crosses its threshold, and admits at most 11 further packets of the group (396 cells) to shared
+   space before the XOFF output.
+5. Each lane takes at most one request and one dequeue update a cycle, with lengths of 1 to 36 cells.
+
+11. Scan
+========
+
+The block has full scan in eight chains of SDFH flops, from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by
+location and balanced within 2%, then ordered by clock leaf after the tree. The 10,065 registers form seven chains
+of 1,258 and one of 1,259, which take 1,259 shift edges to load or unload, and the shift test passed with 30,202
+compares over the eight chains (run 11). Shift runs at 100 MHz with setup slack of +1,595.2 ps and hold slack of
++25.9 ps at SS, and +1,764.1 ps and +9.0 ps at FF (run 11).
+
+``scan_mode`` forces every clock gate open, the ``aclk`` gate included, and bypasses the reset synchronizer.
+``scan_en`` selects shift and drives the test enable of every clock gate. Both must be low in functional
+operation, and ``rst_n`` stays steady while the chains shift. The value of ``scan_out`` in functional mode is not
+specified.
+
+12. Power and IR drop
+=====================
+
+The workload run, with a request and a dequeue update on both lanes in every cycle, gave 84.6 mW at TT over
+3,000 ``clk`` cycles from 1,956.9 to 5,484.9 ns (run 11). The figure includes 69.7 mW for the macros, from their
+planning power of 4 mW each and their Liberty view.
+
+The static IR drop is limited to 2% of the supply on each rail, at 4 mW per macro. It is the block's share of the
+chip's drop budget, and the drop of the chip's grid up to the M9 pins adds to it. Sign-off feeds the mesh at its
+M9 pins and measured 0.93% on VDD and 0.86% on VSS, both at the lane macros (run 11).
+
+13. Open items and estimates
+============================
+
+The items below are open or rest on estimates.
+
+- The views were read back by the project's own parent script (``make check-views``), not by the chip's flow.
+  The abstract has no cut layers, and the comparison of the timing models leaves out shift mode, for which no
+  model is written, and the ``rst_n`` exceptions (run 08).
+- The timing models give the early clock-to-output of ``s_axi_awready`` and ``s_axi_arready``, which have two
+  launching registers each, in a separate table group that the open timers pass over, so a parent reads hold at
+  these two outputs optimistic at FF: by 5.4 ps on the released layout, within the check's 10 ps, and by 11 ps on
+the layout of run 06 (run 08).
+- Timing through the macros at every corner, the macro power and the IR drop rest on the macros' typical view and
+  their planning power (section 2).
+- The sign-off DRC ran on 45 of the die's 221 windows, and LVS traced the metal to the cells' pins with the macros
+  as black boxes and no device extracted (run 11).
+- Neither mode times capture, with ``scan_mode`` high and ``scan_en`` low.
+- The block routes over the keep-out on M4 and above, and how the supply and output of the monitor leave the
+  square is not yet specified.
