@@ -26,12 +26,13 @@ Across units                        0
 ==================================  ========  ===============================================================
 
 Scan links were four fifths of the buffers. The chains were stitched by location at global placement, before the
-tree existed: each chain runs up and down a vertical strip, so neighbours in a chain often hang on different
-leaves (on the rebuilt tree, 4,946 links joined two leaves before the new ordering). A Q to SI link has no logic, so the skew between two leaves (17 ps on
-the link read at FF, from ``u_shared.u_axi.rdata_q[29]`` to ``u_shared.u_ingress.xoff[52]``) exceeds the flop's clock-to-Q less its hold time and the 8 ps uncertainty. The macros hung
-on a buffer of their own beside their nearest leaf, and their clock pins load that buffer heavily, so they were
-the latest sinks of the tree (254.9 ps against 217.9 ps for the earliest register). Their inputs ask for more
-hold than a register's, and the read address comes straight from a register.
+tree existed: each chain runs up and down a vertical strip, so neighbours in a chain often hang on different leaves
+(on the rebuilt tree, 4,946 links joined two leaves before the new ordering). A Q to SI link has no logic, so the
+skew between two leaves (17 ps on the link read at FF, from ``u_shared.u_axi.rdata_q[29]`` to
+``u_shared.u_ingress.xoff[52]``) exceeds the flop's clock-to-Q less its hold time and the 8 ps uncertainty. The
+macros hung on a buffer of their own beside their nearest leaf, and their clock pins load that buffer heavily, so
+they were the latest sinks of the tree (254.9 ps against 217.9 ps for the earliest register). Their inputs ask for
+more hold than a register's, and the read address comes straight from a register.
 
 2. Fixes at the Tree
 ====================
