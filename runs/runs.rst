@@ -12,8 +12,8 @@ Timing before the clock tree uses ideal clocks and estimated wires. A record of 
 table. From run 02 on, hold is the worse of SS and FF, and timing is on estimated wires up to global route and on
 extracted wires after it. Run 03's timing is from its global route, since extraction refused the layout.
 Overflow counts gcell edges over the adjusted capacity, each with free tracks left, and DRC counts the router's
-markers. Runs 08 to 11 share one layout: run 10's figures are the flow's own, and those of runs 08, 09 and 11 the
-sign-off command's. Run 07 changed the testbench alone.
+markers. Runs 08 to 12 share one layout: run 10's figures are the flow's own, and those of runs 08, 09, 11 and 12
+the sign-off command's. Run 07 changed the testbench alone.
 
 =====  ========  ==================  ===========  ========  ========  ========  ========  =====  ===========  ======================
 Run    Commit    Stage reached       Cells        WNS ps    TNS ps    Hold ps   Overflow  DRC    Area um2     Record
@@ -29,4 +29,5 @@ Run    Commit    Stage reached       Cells        WNS ps    TNS ps    Hold ps   
 09     8853ee3   timing sign-off     77,153       +61.2     0         +9.0 FF   1 edge    0      21,835 die   09-exceptions.rst
 10     4c2d42e   routed repair       77,153       +58.7     0         +7.4 FF   1 edge    0      21,835 die   10-hold-at-tree.rst
 11     63687ae   sign-off            77,153       +61.2     0         +9.0 FF   1 edge    0      21,835 die   11-outline-signoff.rst
+12     daac254   release             77,153       +61.2     0         +9.0 FF   1 edge    0      21,835 die   12-release.rst
 =====  ========  ==================  ===========  ========  ========  ========  ========  =====  ===========  ======================
