@@ -29,7 +29,7 @@ COMMON := $(LIB)/common.tcl $(BLOCK_DIR)/setup.tcl $(SDC)
 
 .PHONY: all synth rules floorplan scan power global_place place cts global_route route final eco \
         ci-flow check-floorplan check-rules check-slvt check-utilization check-clock check-scan checks \
-        check-spoiled clock-corners views check-views check-views-spoiled signoff-layout picture versions clean FORCE
+        check-spoiled clock-corners stages views check-views check-views-spoiled signoff-layout picture versions clean FORCE
 all: eco
 
 synth:        $(BUILD)/01_synth.v
@@ -240,6 +240,11 @@ check-rules: $(RULES_DB) $(BUILD)/rules.tcl
 	CHECK_DB=$(RULES_DB) RULES_REPORT=$(BUILD)/rules_violations.rpt $(PNR_RUN) scripts/check_rules.tcl \
 	  > $(BUILD)/check_rules.log 2>&1 || { grep '^rules' $(BUILD)/check_rules.log; exit 1; }
 	@grep '^rules' $(BUILD)/check_rules.log
+
+stages: $(BUILD)/06_detail_place.odb
+	STAGE_DB=$< STAGE_REPORT=$(BUILD)/06_detail_place.stages.rpt $(PNR_RUN) scripts/report_stages.tcl \
+	  > $(BUILD)/report_stages.log 2>&1 || { tail -5 $(BUILD)/report_stages.log; exit 1; }
+	@cat $(BUILD)/06_detail_place.stages.rpt
 
 check-slvt: $(CHECK_LAYOUT).odb
 	CHECK_DB=$(CHECK_LAYOUT).odb $(PNR_RUN) scripts/check_slvt.tcl > $(BUILD)/check_slvt.log 2>&1 \

@@ -30,4 +30,5 @@ Run    Commit    Stage reached       Cells        WNS ps    TNS ps    Hold ps   
 10     4c2d42e   routed repair       77,153       +58.7     0         +7.4 FF   1 edge    0      21,835 die   10-hold-at-tree.rst
 11     63687ae   sign-off            77,153       +61.2     0         +9.0 FF   1 edge    0      21,835 die   11-outline-signoff.rst
 12     daac254   release             77,153       +61.2     0         +9.0 FF   1 edge    0      21,835 die   12-release.rst
+13     daac254   synthesis           69,466       -69 est   n/a       n/a       n/a       n/a    9,062 cells  13-area.rst
 =====  ========  ==================  ===========  ========  ========  ========  ========  =====  ===========  ======================

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 # Environment: STAGE_DB (database), STAGE_REPORT (report file)
 
-source [file join $::env(FLOW_LIB) common.tcl]
+source flow/lib/common.tcl
 
 set database    $::env(STAGE_DB)
 set report_file $::env(STAGE_REPORT)
@@ -19,6 +19,10 @@ set stages {
   "loop 2 (shared counters)"   {u_shared.u_ingress.ingress_* u_shared.u_ingress.pool_usage* u_shared.u_ingress.hdrm_pool_usage*}
   "XOFF"                       {u_shared.u_ingress.xoff*}
   "profile read"               {u_lane_*.stage2_entry*}
+  "profile index"              {u_lane_*.prof_index* u_lane_*.queue_profile*}
+  "profile table writes"       {u_shared.u_profiles.*}
+  "egress-port counters"       {u_lane_*.u_port_count.*}
+  "register file and AXI"      {u_shared.u_regs.* u_shared.u_axi.*}
 }
 
 set channel [open $report_file w]
@@ -35,7 +39,10 @@ foreach {name patterns} $stages {
   if {[llength $pins] == 0} {
     flow_fail "no register matches the stage '$name'"
   }
-  set path [find_timing_paths -to $pins -path_delay max -group_path_count 1]
+  set path [lindex [find_timing_paths -to $pins -path_delay max -group_path_count 1] 0]
+  if {$path eq ""} {
+    flow_fail "no timed path ends in the stage '$name'"
+  }
   set slack [get_property $path slack]
   set endpoint [get_full_name [get_property $path endpoint]]
   puts $channel [format "%-28s %8.1f %8d  %s" $name $slack [llength $pins] $endpoint]
