@@ -55,23 +55,23 @@ XOFF clear compare needs one subtract of the hysteresis from the threshold, not 
 profile index needs three bits, since the register file refuses an index of 8 or more; and a table entry needs
 a clock gate a byte group rather than a hold select a bit.
 
-============================================  =====  =========  ========  ========  ========
-Block                                         State  Function   Measured  Estimate  Excess
-                                              bits   needed     um2       um2       um2
-============================================  =====  =========  ========  ========  ========
-Ingress counters and underflow flags          2,265  133 x add  2,876.4   2,124.0   +752.4
-Register file read-back                       33     selects    992.5     372.5     +620.0
-Queue profile indexes (both lanes)            2,056  256 x 3 b  1,244.9   732.0     +512.9
-XOFF flags                                    64     128 cmp    375.2     229.0     +146.2
-Profile table entries                         2,736  432 gates  1,164.1   1,037.0   +127.1
-Lane pipeline and profile reads (both)        680    2 x 24:1   616.6     500.4     +116.2
-Queue state and thresholds (both lanes)       850    loop       702.6     613.3     +89.3
-Headroom flags                                65     65 cmp     171.5     124.1     +47.4
-Egress-port counters (both lanes)             546    32 x add   507.2     525.2     -18.0
-Profile weights, gates, configuration, AXI    278    small      157.7     145.0     +12.7
-Other (dequeue, LFSR, init, free pools)       492    small      252.7     238.7     +14.0
-Total of standard cells                       10,065            9,061.5   6,641.2   +2,420.3
-============================================  =====  =========  ========  ========  ========
+============================================  ======  =========  ========  ========  ========
+Block                                         State   Function   Measured  Estimate  Excess
+                                              bits    needed     um2       um2       um2
+============================================  ======  =========  ========  ========  ========
+Ingress counters and underflow flags          2,265   133 x add  2,876.4   2,124.0   +752.4
+Register file read-back                       33      selects    992.5     372.5     +620.0
+Queue profile indexes (both lanes)            2,056   256 x 3 b  1,244.9   732.0     +512.9
+XOFF flags                                    64      128 cmp    375.2     229.0     +146.2
+Profile table entries                         2,736   432 gates  1,164.1   1,037.0   +127.1
+Lane pipeline and profile reads (both)        680     2 x 24:1   616.6     500.4     +116.2
+Queue state and thresholds (both lanes)       850     loop       702.6     613.3     +89.3
+Headroom flags                                65      65 cmp     171.5     124.1     +47.4
+Egress-port counters (both lanes)             546     32 x add   507.2     525.2     -18.0
+Profile weights, gates, configuration, AXI    278     small      157.7     145.0     +12.7
+Other (dequeue, LFSR, init, free pools)       492     small      252.7     238.7     +14.0
+Total of standard cells                       10,065             9,061.5   6,641.2   +2,420.3
+============================================  ======  =========  ========  ========  ========
 
 The five largest excesses are the ingress counters (+752 um2), the register file's read-back (+620 um2), the
 lanes' queue profile indexes (+513 um2), the XOFF flags (+146 um2) and the profile table's entries (+127 um2).
