@@ -76,7 +76,7 @@ $(BUILD)/rules.key: FORCE
 
 $(BUILD)/02_floorplan.key: FORCE | $(BUILD)/01_synth.v $(BUILD)/rules.tcl
 	$(call content_key,$(BUILD)/01_synth.key $(BUILD)/rules.key $(COMMON) \
-	  $(LIB)/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl)
+	  $(LIB)/floorplan.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/power.tcl)
 
 $(BUILD)/03_scan.key: FORCE | $(BUILD)/02_floorplan.odb
 	$(call content_key,$(BUILD)/02_floorplan.key $(COMMON) $(LIB)/scan_swap.tcl $(BLOCK_DIR)/scan.tcl)

@@ -229,13 +229,19 @@ set runs_after 0
 set chained 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set in_net [[[block] findBTerm [format $scan_in_pattern $chain]] getNet]
-  set first [scan_next $in_net]
+  set first [scan_successor $in_net]
   foreach iterm [$in_net getITerms] {
-    if {$first eq "NULL" && [$iterm isInputSignal] && [$iterm getInst] ne "NULL"} {
-      set first [scan_next [pin_net [$iterm getInst] output]]
+    if {$first eq "NULL" && [$iterm isInputSignal]} {
+      set first [scan_successor [pin_net [$iterm getInst] output]]
     }
   }
-  if {$first eq "NULL"} { flow_fail "chain $chain has no first flop" }
+  if {$first eq "NULL"} {
+    set loads {}
+    foreach iterm [$in_net getITerms] {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ([[[$iterm getInst] getMaster] getName])"
+    }
+    flow_fail "chain $chain has no first flop behind [join $loads {, }]"
+  }
   set order {}
   for {set inst $first} {$inst ne "NULL"} {set inst [scan_successor [[$inst findITerm QN] getNet]]} {
     lappend order $inst
