@@ -75,6 +75,42 @@ module aqm_ingress (
   // neighbours of the upper bits are prepared from the count alone, as bit
   // logic, so that they are not folded into one adder behind the sum.
   // Result bit 17 flags a sum below 0.
+  function automatic logic [17:0] saturated_count(input logic [9:0] high, input logic [9:0] low);
+    logic [9:0] high_up;
+    logic [9:0] high_down;
+    logic       carry;
+    logic       borrow;
+    logic       high_zero;
+    logic       high_full;
+    logic       take_down;
+    logic       take_up;
+    logic       take_same;
+
+    carry  = 1'b1;
+    borrow = 1'b1;
+    for (int i = 0; i < 10; i++) begin
+      high_up[i]   = high[i] ^ carry;
+      high_down[i] = high[i] ^ borrow;
+      carry        = carry & high[i];
+      borrow       = borrow & !high[i];
+    end
+
+    // Candidates with saturation come from the count alone, so the sum only
+    // drives a one-hot choice among three.
+    high_zero = high == 10'd0;
+    high_full = high == 10'h3FF;
+    take_down = low[9];
+    take_up   = !low[9] & low[7];
+    take_same = !low[9] & !low[7];
+
+    saturated_count[17]   = take_down & high_zero;
+    saturated_count[16:7] = ({10{take_down}} & (high_zero ? 10'd0 : high_down))
+                          | ({10{take_up}} & (high_full ? 10'h3FF : high_up))
+                          | ({10{take_same}} & high);
+    saturated_count[6:0]  = ({7{!(take_down & high_zero)}} & low[6:0]) | {7{take_up & high_full}};
+  endfunction
+
+  // Pool counters, with all four updates
   function automatic logic [17:0] counter_sum(
     input logic [16:0] count,
     input logic [5:0]  up_a,
@@ -93,27 +129,6 @@ module aqm_ingress (
     logic [9:0] second_carry;
     logic [9:0] save_sum;
     logic [9:0] save_carry;
-    logic [9:0] low;
-    logic [9:0] high;
-    logic [9:0] high_up;
-    logic [9:0] high_down;
-    logic       carry;
-    logic       borrow;
-    logic       high_zero;
-    logic       high_full;
-    logic       take_down;
-    logic       take_up;
-    logic       take_same;
-
-    high   = count[16:7];
-    carry  = 1'b1;
-    borrow = 1'b1;
-    for (int i = 0; i < 10; i++) begin
-      high_up[i]   = high[i] ^ carry;
-      high_down[i] = high[i] ^ borrow;
-      carry        = carry & high[i];
-      borrow       = borrow & !high[i];
-    end
 
     // Carry-save of count + up_a + up_b + ~down_a + ~down_b + 2, the two
     // ones in the free low bits of the first two carry words
@@ -131,21 +146,12 @@ module aqm_ingress (
     save_sum        = first_carry ^ second_sum ^ second_carry;
     save_carry      = {(first_carry[8:0] & second_sum[8:0]) | (first_carry[8:0] & second_carry[8:0])
                        | (second_sum[8:0] & second_carry[8:0]), 1'b0};
-    low             = prefix_add(save_sum, save_carry);
+    counter_sum     = saturated_count(count[16:7], prefix_add(save_sum, save_carry));
+  endfunction
 
-    // Candidates with saturation come from the count alone, so the sum only
-    // drives a one-hot choice among three.
-    high_zero = high == 10'd0;
-    high_full = high == 10'h3FF;
-    take_down = low[9];
-    take_up   = !low[9] & low[7];
-    take_same = !low[9] & !low[7];
-
-    counter_sum[17]   = take_down & high_zero;
-    counter_sum[16:7] = ({10{take_down}} & (high_zero ? 10'd0 : high_down))
-                      | ({10{take_up}} & (high_full ? 10'h3FF : high_up))
-                      | ({10{take_same}} & high);
-    counter_sum[6:0]  = ({7{!(take_down & high_zero)}} & low[6:0]) | {7{take_up & high_full}};
+  // Group counters, with one signed net change from -126 to +126
+  function automatic logic [17:0] engine_sum(input logic [16:0] count, input logic [7:0] change);
+    engine_sum = saturated_count(count[16:7], prefix_add({3'd0, count[6:0]}, {{2{change[7]}}, change}));
   endfunction
 
   // ==========================================================================
@@ -173,29 +179,121 @@ module aqm_ingress (
   endfunction
 
   // ==========================================================================
+  // Update slots
+  // ==========================================================================
+
+  // Slots 0 and 1 enqueue on lanes A and B, slots 2 and 3 dequeue
+  logic [3:0][5:0]  slot_group;
+  logic [3:0][5:0]  slot_cells;
+  logic [1:0][3:0]  slot_hit;
+  logic [3:0][63:0] slot_select;
+
+  assign slot_group  = {deq_group, enq_group};
+  assign slot_cells  = {deq_cells, enq_cells};
+  assign slot_hit[0] = {deq_kind[0], enq_kind[0]};
+  assign slot_hit[1] = {deq_kind[1], enq_kind[1]};
+
+  // Group decode, shared by both kinds
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int g = 0; g < 64; g++) begin
+        slot_select[slot][g] = slot_group[slot] == 6'(g);
+      end
+    end
+  end
+
+  // Pairwise group match
+  logic [3:0][3:0] same_group;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      same_group[slot][slot] = 1'b1;
+      for (int other = 0; other < slot; other++) begin
+        same_group[slot][other] = slot_group[slot] == slot_group[other];
+        same_group[other][slot] = same_group[slot][other];
+      end
+    end
+  end
+
+  // The first hit slot of each group owns that group's engine and carries
+  // the net change of every hit slot with the same group.
+  logic [1:0][3:0]      slot_owner;
+  logic [1:0][3:0][7:0] slot_change;
+
+  always_comb begin
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        slot_owner[kind][slot]  = slot_hit[kind][slot];
+        slot_change[kind][slot] = 8'd0;
+        for (int other = 0; other < slot; other++) begin
+          if (slot_hit[kind][other] && same_group[slot][other]) begin
+            slot_owner[kind][slot] = 1'b0;
+          end
+        end
+        for (int other = 0; other < 4; other++) begin
+          if (slot_hit[kind][other] && same_group[slot][other]) begin
+            slot_change[kind][slot] = (other < 2) ? slot_change[kind][slot] + 8'(slot_cells[other])
+                                                  : slot_change[kind][slot] - 8'(slot_cells[other]);
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Update engines
+  // ==========================================================================
+
+  // Kind 0 is ingress shared, kind 1 ingress headroom
+  logic [1:0][63:0][16:0] group_count;
+  logic [1:0][3:0][16:0]  engine_count;
+  logic [1:0][3:0][17:0]  engine_next;
+
+  assign group_count = {ingress_headroom, ingress_shared};
+
+  // One-hot read of the slot's group
+  always_comb begin
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        engine_count[kind][slot] = '0;
+        for (int g = 0; g < 64; g++) begin
+          engine_count[kind][slot] |= {17{slot_select[slot][g]}} & group_count[kind][g];
+        end
+        engine_next[kind][slot] = engine_sum(engine_count[kind][slot], slot_change[kind][slot]);
+      end
+    end
+  end
+
+  // ==========================================================================
   // Next counts
   // ==========================================================================
 
-  logic [63:0][17:0] shared_next;
-  logic [63:0][17:0] headroom_next;
-  logic [3:0][17:0]  pool_next;
-  logic [17:0]       hdrm_pool_next;
+  logic [1:0][63:0][16:0] group_next;
+  logic [1:0]             group_low;
+  logic [3:0][17:0]       pool_next;
+  logic [17:0]            hdrm_pool_next;
+
+  // A group that no engine owns holds its count
+  always_comb begin
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int g = 0; g < 64; g++) begin
+        logic [3:0] load;
+        for (int slot = 0; slot < 4; slot++) begin
+          load[slot] = slot_owner[kind][slot] & slot_select[slot][g];
+        end
+        group_next[kind][g] = {17{load == 4'd0}} & group_count[kind][g];
+        for (int slot = 0; slot < 4; slot++) begin
+          group_next[kind][g] |= {17{load[slot]}} & engine_next[kind][slot][16:0];
+        end
+      end
+      group_low[kind] = 1'b0;
+      for (int slot = 0; slot < 4; slot++) begin
+        group_low[kind] |= slot_owner[kind][slot] & engine_next[kind][slot][17];
+      end
+    end
+  end
 
   always_comb begin
-    for (int g = 0; g < 64; g++) begin
-      shared_next[g] = counter_sum(
-        ingress_shared[g],
-        cells_if(enq_kind[0][0] & (enq_group[0] == 6'(g)), enq_cells[0]),
-        cells_if(enq_kind[0][1] & (enq_group[1] == 6'(g)), enq_cells[1]),
-        cells_if(deq_kind[0][0] & (deq_group[0] == 6'(g)), deq_cells[0]),
-        cells_if(deq_kind[0][1] & (deq_group[1] == 6'(g)), deq_cells[1]));
-      headroom_next[g] = counter_sum(
-        ingress_headroom[g],
-        cells_if(enq_kind[1][0] & (enq_group[0] == 6'(g)), enq_cells[0]),
-        cells_if(enq_kind[1][1] & (enq_group[1] == 6'(g)), enq_cells[1]),
-        cells_if(deq_kind[1][0] & (deq_group[0] == 6'(g)), deq_cells[0]),
-        cells_if(deq_kind[1][1] & (deq_group[1] == 6'(g)), deq_cells[1]));
-    end
     for (int k = 0; k < 4; k++) begin
       pool_next[k] = counter_sum(
         pool_usage[k],
@@ -216,15 +314,9 @@ module aqm_ingress (
   // Counters and saturation events
   // ==========================================================================
 
-  logic [63:0] shared_low;
-  logic [63:0] headroom_low;
-  logic [3:0]  pool_low;
+  logic [3:0] pool_low;
 
   always_comb begin
-    for (int g = 0; g < 64; g++) begin
-      shared_low[g]   = shared_next[g][17];
-      headroom_low[g] = headroom_next[g][17];
-    end
     for (int k = 0; k < 4; k++) begin
       pool_low[k] = pool_next[k][17];
     end
@@ -241,16 +333,14 @@ module aqm_ingress (
       pool_underflow      <= 1'b0;
       hdrm_pool_underflow <= 1'b0;
     end else begin
-      for (int g = 0; g < 64; g++) begin
-        ingress_shared[g]   <= shared_next[g][16:0];
-        ingress_headroom[g] <= headroom_next[g][16:0];
-      end
+      ingress_shared      <= group_next[0];
+      ingress_headroom    <= group_next[1];
       for (int k = 0; k < 4; k++) begin
         pool_usage[k] <= pool_next[k][16:0];
       end
       hdrm_pool_usage     <= hdrm_pool_next[16:0];
-      shared_underflow    <= |shared_low;
-      headroom_underflow  <= |headroom_low;
+      shared_underflow    <= group_low[0];
+      headroom_underflow  <= group_low[1];
       pool_underflow      <= |pool_low;
       hdrm_pool_underflow <= hdrm_pool_next[17];
     end
