@@ -66,10 +66,9 @@ module aqm_profiles #(
   // Write bus
   // ==========================================================================
 
-  // The reset pattern shares the bus with the write data, so each flop of
-  // the table sees a single two-way choice of bus or hold.
+  // The reset pattern shares the bus with the write data, so the flops of
+  // the table take the bus directly and the gates decide what loads.
   logic [113:0] write_bus;
-  logic [13:0]  byte_load;
 
   always_comb begin
     if (core_reset) begin
@@ -81,34 +80,46 @@ module aqm_profiles #(
     end
   end
 
-  // Byte lanes of the six words, in the order of the entry's fields.
+  // ==========================================================================
+  // Load groups
+  // ==========================================================================
+
+  // A group holds the bits of an entry that one byte strobe of one word
+  // loads, and is a contiguous slice of the entry.
+  localparam int NUM_GROUPS = 18;
+
+  localparam int GROUP_LSB [NUM_GROUPS] = '{
+    MARK_MIN_LSB,   MARK_MIN_LSB + 8,  MARK_MIN_LSB + 16,
+    MARK_MAX_LSB,   MARK_MAX_LSB + 8,  MARK_MAX_LSB + 16,
+    DROP_MIN_LSB,   DROP_MIN_LSB + 8,  DROP_MIN_LSB + 16,
+    DROP_MAX_LSB,   DROP_MAX_LSB + 8,  DROP_MAX_LSB + 16,
+    MARK_PMAX_LSB,  MARK_PMAX_LSB + 8, DROP_PMAX_LSB,      DROP_PMAX_LSB + 8,
+    DROP_SHIFT_LSB, POOL_LSB
+  };
+
+  localparam int GROUP_WIDTH [NUM_GROUPS] = '{
+    8, 8, 1,
+    8, 8, 1,
+    8, 8, 1,
+    8, 8, 1,
+    8, 8, 8, 8,
+    8, 6
+  };
+
+  // Shift fields share byte 0 of word 5, alpha and pool share byte 1.
+  logic [NUM_GROUPS-1:0] group_load;
+
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      byte_load[3*w]     = core_reset | ((write_word == 3'(w)) & write_strobe[0]);
-      byte_load[3*w + 1] = core_reset | ((write_word == 3'(w)) & write_strobe[1]);
-      byte_load[3*w + 2] = core_reset | ((write_word == 3'(w)) & write_strobe[2]);
+      for (int b = 0; b < 3; b++) begin
+        group_load[3*w + b] = core_reset | ((write_word == 3'(w)) & write_strobe[b]);
+      end
     end
-    byte_load[12] = core_reset | ((write_word == 3'd4) & write_strobe[0]);
-    byte_load[13] = core_reset | ((write_word == 3'd4) & write_strobe[1]);
-  end
-
-  // Load enable of every bit of an entry.
-  logic [113:0] bit_load;
-
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      bit_load[MARK_MIN_LSB - 17*w +: 8]     = {8{byte_load[3*w]}};
-      bit_load[MARK_MIN_LSB - 17*w + 8 +: 8] = {8{byte_load[3*w + 1]}};
-      bit_load[MARK_MIN_LSB - 17*w + 16]     = byte_load[3*w + 2];
+    for (int b = 0; b < 4; b++) begin
+      group_load[12 + b] = core_reset | ((write_word == 3'd4) & write_strobe[b]);
     end
-    bit_load[MARK_PMAX_LSB +: 8]      = {8{byte_load[12]}};
-    bit_load[MARK_PMAX_LSB + 8 +: 8]  = {8{byte_load[13]}};
-    bit_load[DROP_PMAX_LSB +: 8]      = {8{core_reset | ((write_word == 3'd4) & write_strobe[2])}};
-    bit_load[DROP_PMAX_LSB + 8 +: 8]  = {8{core_reset | ((write_word == 3'd4) & write_strobe[3])}};
-    bit_load[MARK_SHIFT_LSB +: 4]     = {4{core_reset | ((write_word == 3'd5) & write_strobe[0])}};
-    bit_load[DROP_SHIFT_LSB +: 4]     = {4{core_reset | ((write_word == 3'd5) & write_strobe[0])}};
-    bit_load[QUEUE_ALPHA_LSB +: 4]    = {4{core_reset | ((write_word == 3'd5) & write_strobe[1])}};
-    bit_load[POOL_LSB +: 2]           = {2{core_reset | ((write_word == 3'd5) & write_strobe[1])}};
+    group_load[16] = core_reset | ((write_word == 3'd5) & write_strobe[0]);
+    group_load[17] = core_reset | ((write_word == 3'd5) & write_strobe[1]);
   end
 
   // ==========================================================================
@@ -120,25 +131,24 @@ module aqm_profiles #(
   for (genvar p = 0; p < NUM_PROFILES; p++) begin : gen_profile
     for (genvar c = 0; c < 3; c++) begin : gen_color
       logic         entry_enable;
-      logic         entry_clk;
       logic [113:0] entry_q;
 
       assign entry_enable = core_reset | (write_valid & (write_index == 4'(p)) & (write_color == 2'(c)));
 
-      aqm_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (entry_enable),
-        .scan_mode (scan_mode),
-        .scan_en   (scan_en),
-        .gated_clk (entry_clk)
-      );
+      // One gate per group, open in reset and for a write of its bytes
+      for (genvar g = 0; g < NUM_GROUPS; g++) begin : gen_group
+        logic group_clk;
 
-      // The gate opens in reset and for a write of this entry only.
-      always_ff @(posedge entry_clk) begin
-        for (int i = 0; i < 114; i++) begin
-          if (bit_load[i]) begin
-            entry_q[i] <= write_bus[i];
-          end
+        aqm_clock_gate u_gate (
+          .clk       (clk),
+          .enable    (entry_enable & group_load[g]),
+          .scan_mode (scan_mode),
+          .scan_en   (scan_en),
+          .gated_clk (group_clk)
+        );
+
+        always_ff @(posedge group_clk) begin
+          entry_q[GROUP_LSB[g] +: GROUP_WIDTH[g]] <= write_bus[GROUP_LSB[g] +: GROUP_WIDTH[g]];
         end
       end
 
@@ -150,29 +160,28 @@ module aqm_profiles #(
   // Weights
   // ==========================================================================
 
-  logic                         weight_enable;
-  logic                         weight_clk;
+  logic [3:0]                   weight_bus;
   logic [NUM_PROFILES-1:0][3:0] weights;
 
-  assign weight_enable = (write_valid & (write_color == 2'd3)) | core_reset;
+  assign weight_bus = core_reset ? 4'd0 : write_data[3:0];
 
-  aqm_clock_gate u_weight_gate (
-    .clk       (clk),
-    .enable    (weight_enable),
-    .scan_mode (scan_mode),
-    .scan_en   (scan_en),
-    .gated_clk (weight_clk)
-  );
+  for (genvar p = 0; p < NUM_PROFILES; p++) begin : gen_weight
+    logic weight_enable;
+    logic weight_clk;
 
-  always_ff @(posedge weight_clk) begin
-    if (core_reset) begin
-      weights <= '0;
-    end else begin
-      for (int p = 0; p < NUM_PROFILES; p++) begin
-        if (write_valid & (write_color == 2'd3) & (write_index == 4'(p)) & write_strobe[0]) begin
-          weights[p] <= write_data[3:0];
-        end
-      end
+    assign weight_enable = core_reset
+                           | (write_valid & (write_color == 2'd3) & (write_index == 4'(p)) & write_strobe[0]);
+
+    aqm_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (weight_enable),
+      .scan_mode (scan_mode),
+      .scan_en   (scan_en),
+      .gated_clk (weight_clk)
+    );
+
+    always_ff @(posedge weight_clk) begin
+      weights[p] <= weight_bus;
     end
   end
 
@@ -180,22 +189,32 @@ module aqm_profiles #(
   // Lane read ports
   // ==========================================================================
 
-  // Color 3 reads the red entry.
+  // Each port decodes its index and color once into a one-hot select of the
+  // entries, shared by all bits, and every bit is an AND-OR under it. Color 3
+  // reads the red entry.
+  logic [1:0][3*NUM_PROFILES-1:0] lane_select;
+  logic [1:0][NUM_PROFILES-1:0]   lane_profile;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int p = 0; p < NUM_PROFILES; p++) begin
+        lane_profile[lane][p]      = prof_index[lane] == 4'(p);
+        lane_select[lane][3*p]     = lane_profile[lane][p] & (prof_color[lane] == 2'd0);
+        lane_select[lane][3*p + 1] = lane_profile[lane][p] & (prof_color[lane] == 2'd1);
+        lane_select[lane][3*p + 2] = lane_profile[lane][p] & prof_color[lane][1];
+      end
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       prof_entry[lane]  = '0;
       prof_weight[lane] = '0;
+      for (int e = 0; e < 3*NUM_PROFILES; e++) begin
+        prof_entry[lane] |= {114{lane_select[lane][e]}} & entries[e];
+      end
       for (int p = 0; p < NUM_PROFILES; p++) begin
-        if (prof_index[lane] == 4'(p)) begin
-          prof_weight[lane] = weights[p];
-          if (prof_color[lane][1]) begin
-            prof_entry[lane] = entries[3*p + 2];
-          end else if (prof_color[lane][0]) begin
-            prof_entry[lane] = entries[3*p + 1];
-          end else begin
-            prof_entry[lane] = entries[3*p];
-          end
-        end
+        prof_weight[lane] |= {4{lane_profile[lane][p]}} & weights[p];
       end
     end
   end
@@ -204,23 +223,29 @@ module aqm_profiles #(
   // Register read-back
   // ==========================================================================
 
-  logic [113:0] read_entry;
-  logic [3:0]   read_weight;
+  // Color 3 selects no entry, as the weight replaces the word.
+  logic [3*NUM_PROFILES-1:0] read_select;
+  logic [NUM_PROFILES-1:0]   read_profile;
+  logic [113:0]              read_entry;
+  logic [3:0]                read_weight;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PROFILES; p++) begin
+      read_profile[p]      = read_index == 4'(p);
+      read_select[3*p]     = read_profile[p] & (read_color == 2'd0);
+      read_select[3*p + 1] = read_profile[p] & (read_color == 2'd1);
+      read_select[3*p + 2] = read_profile[p] & (read_color == 2'd2);
+    end
+  end
 
   always_comb begin
     read_entry  = '0;
     read_weight = '0;
+    for (int e = 0; e < 3*NUM_PROFILES; e++) begin
+      read_entry |= {114{read_select[e]}} & entries[e];
+    end
     for (int p = 0; p < NUM_PROFILES; p++) begin
-      if (read_index == 4'(p)) begin
-        read_weight = weights[p];
-        if (read_color == 2'd0) begin
-          read_entry = entries[3*p];
-        end else if (read_color == 2'd1) begin
-          read_entry = entries[3*p + 1];
-        end else begin
-          read_entry = entries[3*p + 2];
-        end
-      end
+      read_weight |= {4{read_profile[p]}} & weights[p];
     end
   end
 
