@@ -5,7 +5,8 @@
 module aqm_lane
   import aqm_pkg::*;
 #(
-  parameter int LANE = 0
+  parameter int LANE         = 0,
+  parameter int NUM_PROFILES = 16
 ) (
   input  logic                                          clk,
   input  logic                                          core_reset,
@@ -107,17 +108,22 @@ module aqm_lane
   // Queue profile indexes
   // ==========================================================================
 
-  logic [NUM_QUEUES-1:0][3:0] queue_profile;
+  // The register file refuses an index of NUM_PROFILES or more and reset
+  // clears the table, so only the bits that a legal index needs are kept.
+  // Reads return zeros above them.
+  localparam int PROFILE_BITS = (NUM_PROFILES > 1) ? $clog2(NUM_PROFILES) : 1;
+
+  logic [NUM_QUEUES-1:0][PROFILE_BITS-1:0] queue_profile;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       queue_profile <= '0;
     end else if (qprof_we) begin
-      queue_profile[qprof_addr] <= qprof_wdata;
+      queue_profile[qprof_addr] <= qprof_wdata[PROFILE_BITS-1:0];
     end
   end
 
-  assign qprof_rdata = queue_profile[qprof_raddr];
+  assign qprof_rdata = 4'(queue_profile[qprof_raddr]);
 
   // ==========================================================================
   // Random source
@@ -250,11 +256,12 @@ module aqm_lane
   // Profile index and memory read (edge t+1)
   // ==========================================================================
 
-  logic       stage1_valid;
-  logic [7:0] stage1_queue;
-  logic       stage1_lossless;
-  logic [5:0] stage1_group;
-  logic [5:0] stage1_cells;
+  logic                    stage1_valid;
+  logic [7:0]              stage1_queue;
+  logic                    stage1_lossless;
+  logic [5:0]              stage1_group;
+  logic [5:0]              stage1_cells;
+  logic [PROFILE_BITS-1:0] stage1_profile;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -266,9 +273,11 @@ module aqm_lane
     stage1_lossless <= stage0_lossless;
     stage1_group    <= {stage0_port, stage0_pg};
     stage1_cells    <= stage0_cells;
-    prof_index      <= queue_profile[stage0_queue];
+    stage1_profile  <= queue_profile[stage0_queue];
     prof_color      <= stage0_color[1] ? 2'd2 : stage0_color;
   end
+
+  assign prof_index = 4'(stage1_profile);
 
   // ==========================================================================
   // Profile, random value and memory data (edge t+2)

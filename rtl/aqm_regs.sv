@@ -265,8 +265,19 @@ module aqm_regs #(
   logic [31:0] read_value;
 
   always_comb begin
-    ingress_value    = word_addr[6] ? ingress_headroom[word_addr[5:0]] : ingress_shared[word_addr[5:0]];
-    port_count_value = word_addr[4] ? port_count_b[word_addr[3:0]] : port_count_a[word_addr[3:0]];
+    // The counter reads are one-hot selects on a shared decode, because an
+    // indexed read of the arrays was built as a select tree twice the size.
+    ingress_value = '0;
+    for (int g = 0; g < 64; g++) begin
+      ingress_value = ingress_value | ({17{word_addr[6:0] == 7'(g)}} & ingress_shared[g])
+                                    | ({17{word_addr[6:0] == 7'(64 + g)}} & ingress_headroom[g]);
+    end
+
+    port_count_value = '0;
+    for (int port = 0; port < 16; port++) begin
+      port_count_value = port_count_value | ({17{word_addr[4:0] == 5'(port)}} & port_count_a[port])
+                                          | ({17{word_addr[4:0] == 5'(16 + port)}} & port_count_b[port]);
+    end
 
     config_value = ({32{hit_pool_size}} & {15'd0, pool_size[word_addr[1:0]]})
                  | ({32{hit_hdrm_pool_size}} & {15'd0, hdrm_pool_size})

@@ -164,7 +164,8 @@ module louise_aqm #(
   // ==========================================================================
 
   aqm_lane #(
-    .LANE (0)
+    .LANE         (0),
+    .NUM_PROFILES (NUM_PROFILES)
   ) u_lane_a (
     .clk             (clk),
     .core_reset      (core_reset),
@@ -226,7 +227,8 @@ module louise_aqm #(
   // ==========================================================================
 
   aqm_lane #(
-    .LANE (1)
+    .LANE         (1),
+    .NUM_PROFILES (NUM_PROFILES)
   ) u_lane_b (
     .clk             (clk),
     .core_reset      (core_reset),
