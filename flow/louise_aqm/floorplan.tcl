@@ -3,15 +3,15 @@
 # ---------------------------------------------------------------------------
 
 # ----- outline --------------------------------------------------------------
-# From the first synthesis at NUM_PROFILES = 8: 9,039 um2 of cells (69,160
-# cells) and eight macros of 280.9 um2 (2,247 um2). At 52% the core takes
-# (9,039 + 2,247) / 0.52 = 21,615 um2, so W = sqrt(1.3 x 21,615) = 167.6 um
-# and H = W / 1.3 = 128.9 um. The core is the die. H is set on a 2.16 um step,
+# From the synthesis of release 1.1: 7,589.3 um2 of cells (50,274 cells) and
+# eight macros of 280.9 um2 (2,247.2 um2). At 52% the core takes
+# (7,589.3 + 2,247.2) / 0.52 = 18,916 um2, so W = sqrt(1.3 x 18,916) = 156.8 um
+# and H = W / 1.3 = 120.6 um. The core is the die. H is set on a 2.16 um step,
 # so that rows (0.27 um) and the macros' M4 pin tracks (0.048 um) line up at
-# the north edge, and W = 1.3 H falls on the 0.054 um site: 129.6 x 168.48 um
-# gives 51.5%, the nearer of the two steps (127.44 x 165.672 um gives 53.2%).
-set die_width          168.48
-set die_height         129.6
+# the north edge, and W = 1.3 H falls on the 0.054 um site: 120.96 x 157.248 um
+# gives 51.7%, the nearer of the two steps (118.8 x 154.44 um gives 53.6%).
+set die_width          157.248
+set die_height         120.96
 set target_utilization 0.52
 set utilization_margin 0.03
 

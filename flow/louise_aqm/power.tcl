@@ -5,7 +5,10 @@
 # ----- rails and lower straps -----------------------------------------------
 set rail_width  0.018
 set rail_pitch  0.54
-set m5_strap    {width 0.12  spacing 0.072 pitch 2.7 offset 0.300}
+set m5_strap    {width 0.12  spacing 0.072 pitch 2.7 offset 1.578}
+# The offset centres the 58 M5 pairs on the 157.248 um width, 1.52 um from
+# each edge. At 0.3 the last pair ended 0.1 um from the east edge, and its via
+# pads on M4 broke spacing to lane B's pins.
 set m6_strap    {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # ----- M7 straps ------------------------------------------------------------
