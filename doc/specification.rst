@@ -24,7 +24,7 @@ against 1.18 ns per decision and lane, or 0.59 ns for the pair).
 Each lane has three units:
 
 - The queue-state unit keeps, for each of its 256 queues, the enqueue count, the exponentially weighted average
-  occupancy and the 4-bit profile index, and two copies of the dequeue counts, one read by each direction.
+  occupancy and the profile index, and two copies of the dequeue counts, one read by each direction.
 - The WRED unit turns the average into mark and drop events for the packet's color, with piecewise-linear curves
   whose slopes are powers of two, against a per-lane LFSR value.
 - The threshold unit checks dynamic thresholds at the queue, egress-port and service-pool levels. Each is the
@@ -32,7 +32,10 @@ Each lane has three units:
 
 The shared part holds the ingress accounting (a shared-pool and a headroom counter for each of the 32 ingress
 ports and two lossless groups, four service-pool counters and the headroom-pool counter), the PFC XOFF state,
-the profile table and the configuration port. What is seen at the ports and registers is specified in the
+the profile table and the configuration port. The profile table holds its entries in flops behind one clock
+gate for each entry and byte group (432 gates at eight profiles), so that a write loads only the bytes that its
+strobes select. A queue's profile index keeps as many bits as a legal index needs (three at eight profiles),
+because the register file refuses an index of ``NUM_PROFILES`` or more, and reads return zeros above them. What is seen at the ports and registers is specified in the
 Louise-AQM Interface document, which this specification does not repeat.
 
 1.1 Admission policy
@@ -142,6 +145,14 @@ and saturates at 0 and 131,071. The free pools are registered from the counters 
 lane, so a decision uses pool usage as held after the edge at which its request was taken. Section 9 derives the overshoot that
 this allows.
 
+At most four group counters of a kind change in a cycle, so the shared and headroom counters share four update
+engines of each kind rather than carrying an adder each. The four updates are compared by group once. The first
+valid update of a group owns it and carries the net change of every update to that group (-126 to +126 cells).
+Its engine reads the owned counter through a one-hot select, adds the change with saturation and writes the
+result back, and a counter that no engine owns holds. The underflow flag of a kind is the OR of the owning
+engines' flags. The egress-port counters of a lane use the same form with two engines, one for the admitted
+request and one for the dequeue update, the first taking both when they name the same port.
+
 4. Memories
 ===========
 
@@ -205,8 +216,8 @@ flops, its first flop and its last flop, and never ends on the first stage of th
 ports stand in the RTL with the outputs tied low until the chains are stitched. Shift runs at 100 MHz.
 
 In capture mode (``scan_mode`` high, ``scan_en`` low) only what the three changes of section 2 imply is specified.
-A test program must not rely on the rest: what the profile table holds after a register write (every entry's gate
-is open, so an entry follows the write bus), and so every decision that reads the table (admission to a shared
+A test program must not rely on the rest: what the profile table holds after a register write (every gate of the table
+is open, so every entry follows the write bus at each edge, with or without a write), and so every decision that reads the table (admission to a shared
 pool, its pool and mark, and whether a lossy drop is reported as WRED or POOL); the response fields of an AXI
 transfer and the edge at which its response is raised; and a change of mode during operation.
 
@@ -214,7 +225,8 @@ transfer and the edge at which its response is raised; and a change of mode duri
 ============
 
 The outline is a rectangle 1.3 times as wide as it is tall, sized for 52% utilization (cells and macros over the
-core area, padding not counted) at the first synthesis, and then fixed. The planning estimate is 150 x 115 um.
+core area, padding not counted) at the synthesis of each release, and then fixed. Release 1.1's outline is
+157.248 x 120.96 um (19,021 um2, 51.7%), derived in the floorplan settings.
 
 Lane A's four macros stand upright at the west edge, two in the north-west corner and two in the south-west, flush
 with the die edges. Each pair stands side by side with at least 10 um between the pins of the outer macro and the
@@ -226,7 +238,7 @@ sit on the south edge.
 The regions are sized by the cell area of their units, not in thirds, so that each starts near the same density.
 The lanes take the strips beside their macros and the shared part the middle, with the process-monitor keep-out
 near its west end. The keep-out is 12 x 12 um, centred one third of the width from the west edge and at half the
-height (x = 50.16 to 62.16 um, y = 58.80 to 70.80 um). The chip fills it with its process monitor, a ring
+height (x = 46.416 to 58.416 um, y = 54.48 to 66.48 um). The chip fills it with its process monitor, a ring
 oscillator drawn on M1 to M3. The block has no shape on M1 to M3 inside it (no cell, row, rail, wire or via), and
 its signal wires and supply straps on M4 and above may cross it.
 
@@ -259,7 +271,9 @@ XOFF reaction in the block       7 edges     Charge at edge 7 of the request, XO
 
 ``NUM_PROFILES`` is 8. The first synthesis measured 81,587 cells at 16 profiles and 69,141 at 8, against the plan's
 50,000, because ingress accounting came to 28,500 cells and the table to 1,560 cells a profile. Eight is the
-value nearest the plan and the lowest that the requirements accept (Louise-AQM Runs, run 01).
+value nearest the plan and the lowest that the requirements accept (Louise-AQM Runs, run 01). Release 1.1 takes
+the same function in 50,274 cells and 7,589 um2 at synthesis, against 69,466 cells and 9,062 um2 for release 1.0,
+by the structures of sections 1 and 3.3 (Louise-AQM Runs, runs 13 and 14).
 
 A request is decided against pool usage as held after its own edge, which lacks the charges of the packets that
 the two lanes admitted in the five cycles before it. Ten packets of 36 cells, 360 cells in all, can therefore
@@ -283,7 +297,7 @@ and a second script checks them on the routed database.
    clock gate is therefore bound by the rule.
 2. Every cell with five or more signal pins, the scan flops among them, has one empty site on each side.
 3. One M7 track in four is reserved for the chip's own routes across the block. The M7 tracks run north to south
-   at a pitch of 0.064 um from x = 0.016 um, and every fourth from the first is reserved, 659 in all. No wire, via
+   at a pitch of 0.064 um from x = 0.016 um, and every fourth from the first is reserved, 615 in all. No wire, via
    or pin of the block lies on a reserved track, and the router keeps the spacing to each of them, since it takes
    every reserved track as an obstruction one track wide.
 
