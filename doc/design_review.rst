@@ -106,4 +106,40 @@ D3    The XOFF threshold was a subtract, a select and   medium    The threshold 
       a shift in front of 64 compares, 258 ps short                free-pool register                            ``+test=fields``
 D4    Response pool and reason kept stale values in     low       Both are 0 in every cycle without a           Every run (all fields
       cycles without a response                                    response                                      compared in every cycle)
+D5    At the 157.248 um outline the last M5 supply      medium    The M5 straps are centred on the width, 1.52  Routed layout of release
+      pair ended 0.1 um from the east edge, and its M4            um from each edge                             1.1, 0 router violations
+      via pads left 23 router violations at lane B's
+      pins
+D6    A port buffer and a repair buffer in series on    low       The scan-order pass looks for a chain's       Clock-tree stage of release
+      ``scan_in[0]`` hid the chain's first flop from              first flop behind any number of buffers       1.1, scan shift simulation
+      the scan-order pass, which stopped the flow
 ====  ================================================  ========  ============================================  ============================
+
+1.4 Area recovery reading
+-------------------------
+
+The recovery plan of release 1.1 (Louise-AQM Runs, run 13, section 5) was read against the RTL, the
+specification and the timing budget by a reviewer who had no part in it. Each change was built alone and with
+the others, proved against release 1.0 and placed. The findings are listed below.
+
+====  ================================================  ========  ============================================  ============================
+ID    Failing case                                      Severity  Fix                                           Covered by
+====  ================================================  ========  ============================================  ============================
+A1    The six changes together gave 7,794 um2 of        medium    The ingress and egress-port counters share    Run 14 (7,589 um2,
+      standard cells, 92 um2 above the goal of 7,702              update engines in place of an adder each      equivalence both ways)
+      um2
+A2    The single XOFF clear level saved no area (the    medium    Dropped, the XOFF compares stay as in         Run 14, fault
+      block grew by 15 um2) and no longer took the                release 1.0                                   ``xoff_clear_with_headroom``
+      release's XOFF fault patch
+A3    At 12 profiles a profile index of floor(log2)     high      The width is ``$clog2(NUM_PROFILES)``         Equivalence to release 1.0
+      bits stores 2 for a write of 10 that the                                                                  at 12 profiles
+      register file accepts
+A4    A medium-effort build gave 109 um2 less after a   medium    High effort is set in the synthesis script    Run 14 (synthesis notes
+      high-effort build of the same text, so an area                                                            quoted)
+      record could depend on what ran before
+A5    At the old outline the new netlist fills 45.6%,   medium    The outline is derived again from the         Run 15, integration notes
+      off the 52% that the floorplan holds                        synthesis of release 1.1
+A6    In capture mode every table entry follows the     low       The specification (section 6) says so         ``+test=scan_capture``
+      write bus at each edge, not only after a write
+====  ================================================  ========  ============================================  ============================
+
