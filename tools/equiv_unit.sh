@@ -1,0 +1,147 @@
+#!/bin/bash
+# ---------------------------------------------------------------------------
+# equiv_unit.sh : eqcheck proof of one unit against another RTL
+# ---------------------------------------------------------------------------
+# usage: equiv_unit.sh MODULE GOLDEN_DIR CANDIDATE_DIR WORK_DIR [STEP_FILE..]
+# The candidate unit is synthesized alone and proved against the golden RTL.
+# STEP_FILEs are versions of the module between the two, used as hints.
+# EQUIV_UNIT_MODE=replace with EQUIV_UNIT_HOLD="name=value .." suits units
+# whose scan behaviour differs; the default pairs every register.
+
+set -u -o pipefail
+
+module=$1
+golden=$(realpath "$2")
+candidate=$(realpath "$3")
+work=$(realpath -m "$4")
+shift 4
+steps=()
+for step in "$@"; do steps+=("$(realpath "$step")"); done
+mode=${EQUIV_UNIT_MODE:-strict}
+hold=${EQUIV_UNIT_HOLD:-}
+threads=${THREADS:-4}
+wall=${EQUIV_WALL_S:-900}
+
+fail() {
+  echo "equiv_unit FAIL: $*"
+  exit 1
+}
+
+for input in "$golden/aqm_pkg.sv" "$golden/$module.sv" "$candidate/$module.sv" "${steps[@]}"; do
+  [ -s "$input" ] || fail "missing input $input"
+done
+
+# ----- libraries ------------------------------------------------------------
+lib_dir=$(realpath "$FLOW_HOME/platforms/asap7/lib/NLDM")
+libs=()
+for vt in LVT RVT SLVT; do
+  libs+=("$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
+  for family in INVBUF_${vt}_SS_nldm_220122 SIMPLE_${vt}_SS_nldm_211120 \
+                AO_${vt}_SS_nldm_211120 OA_${vt}_SS_nldm_211120; do
+    libs+=("$lib_dir/asap7sc7p5t_$family.lib.gz")
+  done
+done
+
+# ----- candidate netlist ----------------------------------------------------
+# eqcheck refuses paths through a link and inputs in its working folder
+rm -rf "$work"
+mkdir -p "$work/in"
+cd "$work"
+cat > synth.tcl <<TCL
+set_thread_count $threads
+foreach lib {${libs[*]}} { read_liberty \$lib }
+set_dont_use {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+foreach tag {R SL} {
+  set_dont_use [list DFF*_ASAP7_75t_\$tag DHL*_ASAP7_75t_\$tag DLL*_ASAP7_75t_\$tag]
+}
+read_slang -top $module $candidate/aqm_pkg.sv $(ls "$candidate"/aqm_clock_gate.sv 2>/dev/null) $candidate/$module.sv
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+synthesize -effort high -period 1.176 -stages in/stages
+write_netlist -flat -paths in/net.v
+TCL
+gatesyn synth.tcl > synth.log 2>&1 || { tail -5 synth.log; fail "candidate not synthesized"; }
+
+# ----- golden reference -----------------------------------------------------
+ref_args=()
+for lib in "${libs[@]}"; do ref_args+=(--lib "$lib"); done
+golden_files=("$golden/aqm_pkg.sv")
+[ -s "$golden/aqm_clock_gate.sv" ] && golden_files+=("$golden/aqm_clock_gate.sv")
+gatesyn ref --top "$module" "${ref_args[@]}" --threads "$threads" --findings in/findings.txt \
+  -o in/ref.v "${golden_files[@]}" "$golden/$module.sv" > ref.log 2>&1 || { tail -5 ref.log; fail "reference not written"; }
+if grep -q '^stop' in/findings.txt; then
+  grep '^stop' in/findings.txt
+  fail "reference refused"
+fi
+
+# ----- hints ----------------------------------------------------------------
+hints=in/stages
+if [ ${#steps[@]} -gt 0 ]; then
+  hints=in/hints
+  mkdir -p "$hints"
+  names=""
+  index=0
+  for step in "${steps[@]}"; do
+    index=$((index + 1))
+    gatesyn ref --top "$module" --threads "$threads" -o "$hints/step$index.v" \
+      "${golden_files[@]}" "$step" >> ref.log 2>&1 || fail "step $step not read"
+    echo "middle step$index step$index.v $module" >> "$hints/hints.lec"
+    names="$names step$index"
+  done
+  for stage in cells adders mapped; do
+    [ -s "in/stages/$stage.v" ] || continue
+    cp "in/stages/$stage.v" "$hints/"
+    echo "middle $stage $stage.v $module" >> "$hints/hints.lec"
+    names="$names $stage"
+  done
+  echo "guide$names" >> "$hints/hints.lec"
+fi
+
+# ----- job ------------------------------------------------------------------
+quoted() {
+  local items=() item
+  for item in "$@"; do items+=("'$item'"); done
+  local IFS=,
+  echo "[${items[*]}]"
+}
+constants=()
+for pair in $hold; do constants+=("${pair%%=*}: ${pair#*=}"); done
+{
+  echo "input_paths:"
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  echo "verilog_design1_top: '$module'"
+  echo "verilog_design2_top: '$module'"
+  echo "liberty_files: $(quoted "${libs[@]}")"
+  if [ "$mode" = strict ]; then
+    # QN-only flops store the complement of D, so a pair may differ in polarity
+    echo "registers: paired"
+    echo "polarity: either"
+    echo "controls: plain"
+  else
+    echo "mode: $mode"
+  fi
+  [ ${#constants[@]} -gt 0 ] && echo "constants: {$(IFS=,; echo "${constants[*]}")}"
+  echo "golden_x: free"
+  echo "coarse_cells: true"
+  echo "clock: ['clk']"
+  echo "hints: ['$hints']"
+  echo "threads: $threads"
+  echo "budget_wall_s: $wall"
+  echo "report_json: report.json"
+  echo "log_file: eqcheck.log"
+} > job.yaml
+
+# ----- proof ----------------------------------------------------------------
+start=$(date +%s)
+timeout $((wall + 120)) eqcheck --config job.yaml > run.log 2>&1
+status=$?
+seconds=$(( $(date +%s) - start ))
+grep -h 'Verdict' run.log | tail -1 | sed 's/^.*Verdict/Verdict/'
+case $status in
+  0) echo "equiv_unit pass: $module of $candidate equals $golden ($seconds s)" ;;
+  1) fail "not equivalent ($seconds s, see $work/run.log)" ;;
+  2) fail "no answer within the budget or undecided points ($seconds s, exit 2)" ;;
+  *) fail "eqcheck refused the job or could not run (exit $status, $seconds s)" ;;
+esac
