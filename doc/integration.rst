@@ -62,8 +62,8 @@ rest on it.
 =======
 
 The 318 signal pins are listed below by group. The lane pins lie in a band 24 um high at mid-height of their edge
-(y = 52.8 to 76.8 um), between the macro pairs. The clock and reset pins lie within 6 um of the middle of the
-south edge (x = 81.24 to 87.24 um). Every pin keeps off the span of the M5 and M6 supply straps on its edge
+(y = 48.48 to 72.48 um), between the macro pairs. The clock and reset pins lie within 6 um of the middle of the
+south edge (x = 75.624 to 81.624 um). Every pin keeps off the span of the M5 and M6 supply straps on its edge
 (run 03).
 
 ======================================================  ========  ==========  =====
@@ -91,8 +91,8 @@ of one net, and VDD and VSS alternate every 4.0 um. VSS straps are centred at 2.
 =====  ==========  ======  =======  ======  ======  ==============
 Layer  Direction   Width   Spacing  Pitch   Offset  Straps per net
 =====  ==========  ======  =======  ======  ======  ==============
-M8     horizontal  1.6 um  2.4 um   8.0 um  2.0 um  16
-M9     vertical    1.6 um  2.4 um   8.0 um  2.0 um  21
+M8     horizontal  1.6 um  2.4 um   8.0 um  2.0 um  15
+M9     vertical    1.6 um  2.4 um   8.0 um  2.0 um  20 VSS, 19 VDD
 =====  ==========  ======  =======  ======  ======  ==============
 
 The chip feeds the block on the M9 straps, as the drop analysis of section 12 does. Where M8 and M9 straps of the
@@ -101,13 +101,13 @@ chip meet the block, they keep these centre lines.
 5. Keep-out and reserved tracks
 ===============================
 
-The keep-out is a square of 12 x 12 um at x = 50.16 to 62.16 um and y = 58.80 to 70.80 um. The chip places its
+The keep-out is a square of 12 x 12 um at x = 46.416 to 58.416 um and y = 54.48 to 66.48 um. The chip places its
 process monitor there, a ring oscillator drawn on M1 to M3. The block has no cell, row, rail, wire or via on M1 to
 M3 inside the square. Its cells and rails end at the edge of the square, so the monitor keeps the kit's spacing to
 that edge. The signal wires and supply straps on M4 and above pass over the square.
 
 One M7 track in four is reserved for the chip's routes across the block. The M7 tracks are vertical at a pitch of
-0.064 um from x = 0.016 um, so the 659 reserved tracks are centred at x = 0.016 + 0.256k um (k = 0 to 658) and run
+0.064 um from x = 0.016 um, so the 615 reserved tracks are centred at x = 0.016 + 0.256k um (k = 0 to 614) and run
 the full height of the die. The block has no wire, via or pin on them. The router keeps its spacing to each, and
 the block's M7 supply straps take the middle track between two reserved ones. The rule check found no violation
 on the routed layout (run 11). The chip may route north to south on these tracks with wires one track
