@@ -207,7 +207,11 @@ proc route_tracks {} {
     -x_pitch $pitch -y_offset [expr {$pitch / 2}] -y_pitch $pitch
   set_routing_layers -signal M6-$::rule_reserved_layer
   set_global_routing_layer_adjustment M6 1.0
-  global_route
+  # Global routing only guides here. Over the block's densest M7 it reported
+  # congestion (GRT-0116) though the line check finds every reserved track
+  # free, so its congestion is let stand, and the detailed route and the
+  # straight-wire test below judge the tracks.
+  global_route -allow_congestion
   detailed_route -output_drc $::check_dir/tracks_drc.rpt \
     -bottom_routing_layer $::rule_reserved_layer -top_routing_layer $::rule_reserved_layer
   write_def $::check_dir/tracks.def
