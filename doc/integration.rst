@@ -10,9 +10,9 @@ Louise-AQM Integration Notes
 1. Block
 ========
 
-Louise-AQM is one flat ASAP7 block, top ``louise_aqm``, of 73,883 placed cells and eight ``fakeregfile_128x64`` macros on
-a die of 168.48 x 129.6 um. It runs ``clk`` at 850 MHz (1,176 ps). The sign-off command gave SIGNOFF PASS on the
-routed layout with +61.2 ps of setup slack at SS and +9.0 ps of hold slack at FF (run 11). Runs are named by their
+Louise-AQM is one flat ASAP7 block, top ``louise_aqm``, of 54,770 placed cells and eight ``fakeregfile_128x64`` macros on
+a die of 157.248 x 120.96 um (release 1.1). It runs ``clk`` at 850 MHz (1,176 ps). The sign-off command gave SIGNOFF
+PASS on the routed layout with +52.7 ps of setup slack at SS and +5.7 ps of hold slack at FF (run 15). Runs are named by their
 number in Louise-AQM Runs. The ports and registers are those of the Louise-AQM Interface.
 
 2. Views
@@ -40,8 +40,8 @@ assumed (``BUFx4_ASAP7_75t_R``) would count into every arc. The kit has one set 
 parasitic files hold the same wires. The constraints are those of the block and suit a flat analysis of the chip
 with the netlist and parasitics above.
 
-The views are rebuilt with the targets below. ``make signoff`` rebuilt the block from a fresh clone and signed it off
-in 28 minutes on four threads a tool (run 11).
+The views are rebuilt with the targets below. ``make signoff`` rebuilt the block and signed it off in 29 minutes on four
+threads a tool (run 15).
 
 ====================  ======================================================================================
 Target                Result
@@ -54,7 +54,7 @@ Target                Result
 
 The macros have a typical Liberty view only, which every corner reads with a 10% derate. Timing of any path that
 touches a macro is therefore an estimate at every corner, in the sign-off slack and in the timing models alike
-(run 11). The earliest ``clk`` sinks are the macros' clock pins (section 6), so the insertion delay also rests on
+(run 15). The earliest ``clk`` sinks are the macros' clock pins (section 6), so the insertion delay also rests on
 the typical view's pin load. The macros' power is the planning figure of 4 mW each, and the power and drop of section 12
 rest on it.
 
@@ -110,7 +110,7 @@ One M7 track in four is reserved for the chip's routes across the block. The M7 
 0.064 um from x = 0.016 um, so the 615 reserved tracks are centred at x = 0.016 + 0.256k um (k = 0 to 614) and run
 the full height of the die. The block has no wire, via or pin on them. The router keeps its spacing to each, and
 the block's M7 supply straps take the middle track between two reserved ones. The rule check found no violation
-on the routed layout (run 11). The chip may route north to south on these tracks with wires one track
+on the routed layout (runs 11 and 15). The chip may route north to south on these tracks with wires one track
 wide (0.032 um), without vias to M6 or M8 inside the outline, since the block's wires and straps occupy both
 layers there.
 
@@ -119,24 +119,24 @@ Specification, section 10). Its obstructions follow the block's own metal layer 
 gaps, and on M7 they are merged only along the tracks, so that a chip wire one track wide keeps the kit's spacing
 on every reserved track. ``make check-views`` places the block from the abstract in a parent 2.048 um larger on
 each side, routes one wire on every reserved track with the router held to M7, and checks that the abstract covers
-every shape of the block's GDS on M1 to M7 and holds nothing in the keep-out on M1 to M3 (run 08).
+every shape of the block's GDS on M1 to M7 and holds nothing in the keep-out on M1 to M3 (runs 08 and 15).
 
 6. Clocks
 =========
 
 ``clk`` enters on M5 at the south middle of the block and drives every register and macro. The insertion delay
 from the pin to the earliest and the latest sink, and the skew, are listed below for each corner, as late arrivals
-with the derates of the constraints (``make clock-corners``, run 11). The limits of the specification apply at SS.
+with the derates of the constraints (``make clock-corners``, run 15). The limits of the specification apply at SS.
 
 ======  ========  ===================  ===================  ========  ===============
 Corner  Clock     Earliest sink        Latest sink          Skew      Limits
 ======  ========  ===================  ===================  ========  ===============
-SS      ``clk``   188.4 ps             229.2 ps             40.8 ps   350 ps, 80 ps
-SS      ``aclk``  204.6 ps             214.6 ps             10.0 ps   420 ps, 80 ps
-TT      ``clk``   140.3 ps             167.4 ps             27.1 ps
-TT      ``aclk``  150.2 ps             158.2 ps             8.0 ps
-FF      ``clk``   114.2 ps             136.7 ps             22.4 ps
-FF      ``aclk``  120.7 ps             127.3 ps             6.7 ps
+SS      ``clk``   186.1 ps             235.0 ps             49.0 ps   350 ps, 80 ps
+SS      ``aclk``  217.0 ps             223.5 ps             6.5 ps    420 ps, 80 ps
+TT      ``clk``   137.2 ps             171.2 ps             33.9 ps
+TT      ``aclk``  159.9 ps             165.7 ps             5.8 ps
+FF      ``clk``   110.7 ps             140.2 ps             29.5 ps
+FF      ``aclk``  128.7 ps             134.1 ps             5.4 ps
 ======  ========  ===================  ===================  ========  ===============
 
 The earliest ``clk`` sinks are the macros' clock pins, which are clocked one tree level ahead of their nearest
@@ -200,8 +200,8 @@ Other ``s_axi_*``                             850 ps    850 ps    ``aclk``
 Every port, shift mode                        4 ns      4 ns      ``clk`` at 10 ns
 ============================================  ========  ========  =====================
 
-The clock arrivals of the port registers lie within 13.7 ps (``clk``) and 4.9 ps (``aclk``) of their mean at SS
-(run 11). ``rst_n`` is sampled like data by the reset synchronizer, and its path there is bounded by one ``clk``
+The clock arrivals of the port registers lie within 7.6 ps (``clk``) and 3.5 ps (``aclk``) of their mean at SS
+(run 15). ``rst_n`` is sampled like data by the reset synchronizer, and its path there is bounded by one ``clk``
 period from the outside clock edge, so the chip may assert and release it asynchronously to ``clk``.
 
 9. AXI port in chip timing
@@ -247,10 +247,10 @@ The traffic manager that drives the lanes must keep the rules below (the Louise-
 ========
 
 The block has full scan in eight chains of SDFH flops, from ``scan_in[7:0]`` to ``scan_out[7:0]``, stitched by
-location and balanced within 2%, then ordered by clock leaf after the tree. The 10,065 registers form seven chains
-of 1,258 and one of 1,259, which take 1,259 shift edges to load or unload, and the shift test passed with 30,202
-compares over the eight chains (run 11). Shift runs at 100 MHz with setup slack of +1,595.2 ps and hold slack of
-+25.9 ps at SS, and +1,764.1 ps and +9.0 ps at FF (run 11).
+location and balanced within 2%, then ordered by clock leaf after the tree. The 9,551 registers form seven chains
+of 1,194 and one of 1,193, which take 1,194 shift edges to load or unload, and the shift test passed with 28,654
+compares over the eight chains (run 15). Shift runs at 100 MHz with setup slack of +1,445.0 ps and hold slack of
++22.7 ps at SS, and +1,705.0 ps and +5.7 ps at FF (run 15).
 
 ``scan_mode`` forces every clock gate open, the ``aclk`` gate included, and bypasses the reset synchronizer.
 ``scan_en`` selects shift and drives the test enable of every clock gate. Both must be low in functional
@@ -260,13 +260,13 @@ specified.
 12. Power and IR drop
 =====================
 
-The workload run, with a request and a dequeue update on both lanes in every cycle, gave 84.6 mW at TT over
-3,000 ``clk`` cycles from 1,956.9 to 5,484.9 ns (run 11). The figure includes 69.7 mW for the macros, from their
+The workload run, with a request and a dequeue update on both lanes in every cycle, gave 84.8 mW at TT over
+3,000 ``clk`` cycles from 1,956.9 to 5,484.9 ns (run 15). The figure includes 69.7 mW for the macros, from their
 planning power of 4 mW each and their Liberty view.
 
 The static IR drop is limited to 2% of the supply on each rail, at 4 mW per macro. It is the block's share of the
 chip's drop budget, and the drop of the chip's grid up to the M9 pins adds to it. Sign-off feeds the mesh at its
-M9 pins and measured 0.93% on VDD and 0.86% on VSS, both at the lane macros (run 11).
+M9 pins and measured 0.92% on VDD and 0.84% on VSS, both at the lane macros (run 15).
 
 13. Open items and estimates
 ============================
@@ -278,12 +278,40 @@ The items below are open or rest on estimates.
   model is written, and the ``rst_n`` exceptions (run 08).
 - The timing models give the early clock-to-output of ``s_axi_awready`` and ``s_axi_arready``, which have two
   launching registers each, in a separate table group that the open timers pass over, so a parent reads hold at
-  these two outputs optimistic at FF: by 5.4 ps on the released layout, within the check's 10 ps, and by 11 ps on
-the layout of run 06 (run 08).
+  these two outputs optimistic at FF: by 5.4 ps on release 1.0's layout, within the check's 10 ps, and by 11 ps on
+  the layout of run 06 (run 08). On release 1.1 the models and flat timing of the AXI outputs differ by at most
+  4.8 ps at SS and 0.3 ps at FF (run 15).
 - Timing through the macros at every corner, the macro power and the IR drop rest on the macros' typical view and
   their planning power (section 2).
-- The sign-off DRC ran on 45 of the die's 221 windows, and LVS traced the metal to the cells' pins with the macros
-  as black boxes and no device extracted (run 11).
+- The sign-off DRC samples 42 of the die's 208 windows a run; further draws are recorded in run 16. LVS traced the
+  metal to the cells' pins with the macros as black boxes and no device extracted (run 15).
 - Neither mode times capture, with ``scan_mode`` high and ``scan_en`` low.
 - The block routes over the keep-out on M4 and above, and how the supply and output of the monitor leave the
   square is not yet specified.
+
+14. Changes since release 1.0
+=============================
+
+Release 1.1 keeps every port, register field, timing budget and function of release 1.0, cycle for cycle, in a
+smaller block. The changes that reach the chip are listed below.
+
+=============================  ===============================  ===============================
+Item                           Release 1.0                      Release 1.1
+=============================  ===============================  ===============================
+Die                            168.48 x 129.6 um                157.248 x 120.96 um
+Keep-out (x, y)                50.16 to 62.16, 58.80 to 70.80   46.416 to 58.416, 54.48 to 66.48
+Reserved M7 tracks             659                              615
+Lane pin band (y)              52.8 to 76.8 um                  48.48 to 72.48 um
+Clock and reset pins (x)       81.24 to 87.24 um                75.624 to 81.624 um
+M8 and M9 straps a net         16 and 21                        15 and 19 or 20
+clk insertion at SS, TT, FF    229.2, 167.4, 136.7 ps           235.0, 171.2, 140.2 ps
+aclk insertion at SS, TT, FF   214.6, 158.2, 127.3 ps           223.5, 165.7, 134.1 ps
+Power at TT (workload)         84.6 mW                          84.8 mW
+IR drop, VDD and VSS           0.93%, 0.86%                     0.92%, 0.84%
+=============================  ===============================  ===============================
+
+The chip's clock tree must be balanced again against the new insertion delays, and its M8 and M9 straps and the
+monitor's keep-out follow the new outline. Scan chains hold 9,551 flops instead of 10,065, so a chain takes 1,194
+shift edges instead of 1,259. The M5 supply straps are centred on the new width, so the pin spans that they leave
+free differ from release 1.0's.
+
