@@ -283,7 +283,7 @@ The items below are open or rest on estimates.
   4.8 ps at SS and 0.3 ps at FF (run 15).
 - Timing through the macros at every corner, the macro power and the IR drop rest on the macros' typical view and
   their planning power (section 2).
-- The sign-off DRC samples 42 of the die's 208 windows a run; further draws are recorded in run 16. LVS traced the
+- The sign-off DRC samples 42 of the die's 208 windows a run; nine draws covered 165 of them (run 16). LVS traced the
   metal to the cells' pins with the macros as black boxes and no device extracted (run 15).
 - Neither mode times capture, with ``scan_mode`` high and ``scan_en`` low.
 - The block routes over the keep-out on M4 and above, and how the supply and output of the monitor leave the

@@ -34,4 +34,5 @@ Run    Commit    Stage reached       Cells        WNS ps    TNS ps    Hold ps   
 13     daac254   synthesis           69,466       -69 est   n/a       n/a       n/a       n/a    9,062 cells  13-area.rst
 14     eebeb3e   detailed placement  55,667       +41.9     0         −9.5      n/a       n/a    19,021 die   14-area-recovery.rst
 15     03f39c1   sign-off            57,834       +52.7     0         +5.7 FF   12 edges  0      19,021 die   15-release-signoff.rst
+16     03f39c1   DRC, eight draws    57,834       n/a       n/a       n/a       n/a       0      19,021 die   16-drc-windows.rst
 =====  ========  ==================  ===========  ========  ========  ========  ========  =====  ===========  ======================

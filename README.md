@@ -79,8 +79,8 @@ sign-off.
 Open items and known weaknesses:
 
 - The placed count of 54,770 is under the bar of 62,800 but above the requirements' figure of about 50,000.
-- The sign-off DRC checks 42 of the die's 208 windows a run; further draws and the windows they covered are in run
-  16.
+- The sign-off DRC checks 42 of the die's 208 windows a run. Nine draws on release 1.1's layout covered 165 of them
+  (79%) with no judged marker (run 16); 43 windows, more than half over the macros, were checked by none.
 - Mutants survive other draws on release 1.0's RTL (with `--seed 2`, mutants 22 and 101; with `--seed 3`, mutant
   11; run 07). Those draws were not repeated on release 1.1's RTL; its default draw catches all.
 - No mode times scan capture (`scan_mode` high, `scan_en` low), and the specification leaves the profile table
