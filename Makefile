@@ -85,15 +85,15 @@ $(BUILD)/04_power.key: FORCE | $(BUILD)/03_scan.odb
 	$(call content_key,$(BUILD)/03_scan.key $(COMMON) $(LIB)/power.tcl $(BLOCK_DIR)/power.tcl)
 
 $(BUILD)/05_global_place.key: FORCE | $(BUILD)/04_power.odb
-	$(call content_key,$(BUILD)/04_power.key $(COMMON) $(LIB)/global_place.tcl \
-	  $(BLOCK_DIR)/scan.tcl $(BLOCK_DIR)/place.tcl)
+	$(call content_key,$(BUILD)/04_power.key $(COMMON) $(LIB)/global_place.tcl $(LIB)/spares.tcl \
+	  $(BLOCK_DIR)/scan.tcl $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/floorplan.tcl $(BLOCK_DIR)/spares.tcl)
 
 $(BUILD)/06_detail_place.key: FORCE | $(BUILD)/05_global_place.odb
 	$(call content_key,$(BUILD)/05_global_place.key $(COMMON) $(LIB)/detail_place.tcl \
 	  $(BLOCK_DIR)/scan.tcl $(BLOCK_DIR)/place.tcl)
 
 $(BUILD)/07_cts.key: FORCE | $(BUILD)/06_detail_place.odb
-	$(call content_key,$(BUILD)/06_detail_place.key $(COMMON) $(LIB)/clock_tree.tcl $(LIB)/clock_rules.tcl \
+	$(call content_key,$(BUILD)/06_detail_place.key $(COMMON) $(LIB)/clock_tree.tcl $(LIB)/clock_rules.tcl $(LIB)/spares.tcl \
 	  $(LIB)/hold_report.tcl $(BLOCK_DIR)/place.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/scan.tcl)
 
 $(BUILD)/08_grt.key: FORCE | $(BUILD)/07_cts.odb

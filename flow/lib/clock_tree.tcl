@@ -305,6 +305,11 @@ foreach inst [[block] getInsts] {
 }
 if {$chained != $scan_flops} { flow_fail "chains hold $chained of $scan_flops scan flops" }
 
+# ----- spare flops ----------------------------------------------------------
+# The tree has its sinks, so the spare flops are held like the other spares
+source $flow_lib_dir/spares.tcl
+puts "spares held: [hold_spares 1]"
+
 # ----- repair ---------------------------------------------------------------
 clock_tree_timing
 estimate_parasitics -placement

@@ -15,6 +15,18 @@ load_stage $build_dir/04_power.odb
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0 \
   -pad_left $rule_padding_sites -pad_right $rule_padding_sites
 
+# ----- spare cells ----------------------------------------------------------
+# Spares go in before the chains are stitched, so their flops join a chain.
+# They are legalized with the rest once, then fixed where they stand.
+stage_settings floorplan
+stage_settings spares
+source $flow_lib_dir/spares.tcl
+lassign [insert_spares] clusters spares
+puts "spares: $spares cells in $clusters clusters"
+puts "joined regions: [join_regions]"
+detailed_placement -max_displacement $max_displacement
+puts "spares held: [hold_spares 0]"
+
 # ----- scan chains ----------------------------------------------------------
 set block [block]
 
@@ -148,6 +160,12 @@ global_placement -timing_driven -incremental -density $place_density -keep_resiz
 # Global placement spreads by density and leaves cells in the keep-out;
 # a legal placement here lets CI check the stage as placed
 detailed_placement -max_displacement $max_displacement
+
+lassign [spare_reach] reach farthest
+puts [format "spares: farthest flop %.1f um from a cluster (%s)" $reach $farthest]
+if {$reach > $spare_reach_max_um} {
+  flow_fail "a flop lies [format %.1f $reach] um from the nearest spare cluster, over $spare_reach_max_um um"
+}
 
 estimate_parasitics -placement
 report_worst_slack -max > $build_dir/05_global_place.timing.rpt
