@@ -1304,6 +1304,62 @@ package louise_aqm_tb_pkg;
     endtask
 
     // ========================================================================
+    // Group counts falling across a multiple of 128
+    // ========================================================================
+
+    // A one-cell packet of a group is charged at the edge at which a 36-cell
+    // packet of the same group leaves, so the engine of an enqueue slot takes
+    // a net change of -35. The climbs never give an enqueue slot a fall,
+    // because all their packets carry 36 cells. Step k first sets the count to
+    // 128 * 2^k + 16, so the fall borrows through k upper bits.
+    task group_borrows(bit headroom);
+      int          g = headroom ? 45 : 18;
+      logic [7:0]  queue [2] = '{8'h6A, 8'h6B};
+      logic [15:0] counter = (headroom ? A_INGRESS_HEADROOM : A_INGRESS_SHARED) + 16'(4 * g);
+
+      for (int l = 0; l < 2; l++) manual[l] = 1;
+      for (int c = 0; c < 3; c++) set_entry(0, c, 'h1FFFF, 'h1FFFF, 'h1FFFF, 'h1FFFF, 0, 0, 0, 0, 0, 0);
+      for (int k = 0; k < 4; k++) set_pool(k, (headroom && k == 3) ? 0 : FULL_SCALE);
+      set_shared(FULL_SCALE, FULL_SCALE, 0, 3, 0, 0);
+      run(8);
+
+      for (int k = 0; k < 10; k++) begin
+        int owner  = k % 2;
+        int leaver = (k / 2) % 2;
+        int count  = headroom ? model.ingress_headroom(g) : model.ingress_shared(g);
+        int need   = (128 << k) + 16 - count;
+
+        // climb to the step
+        while (need > 0) begin
+          for (int l = 0; l < 2; l++)
+            if (need > 0) begin
+              int cells = (need > 36) ? 36 : need;
+              put_req(l, queue[l], cells, R_NONE, 1, g / 2, g[0]);
+              need -= cells;
+            end
+          tick();
+        end
+        run(LATENCY + 2);
+
+        // charge and release at one edge
+        put_req(owner, queue[owner], 1, R_NONE, 1, g / 2, g[0]);
+        tick();
+        run(LATENCY - 2);
+        void'(put_deq(leaver, queue[leaver], 36));
+        tick();
+        run(LATENCY + 2);
+
+        count = headroom ? model.ingress_headroom(g) : model.ingress_shared(g);
+        if (count != (128 << k) - 19)
+          fail($sformatf("bench: group %0d holds %0d cells after step %0d", g, count, k));
+        check_counter(counter, count, $sformatf("%s[%0d]", headroom ? "INGRESS_HEADROOM" : "INGRESS_SHARED", g), 0);
+        if (headroom) check_counter(A_HDRM_POOL_USAGE, model.hdrm_pool_usage(), "HDRM_POOL_USAGE", 0);
+        else check_counter(A_POOL_USAGE, model.pool_usage(0), "POOL_USAGE[0]", 0);
+      end
+      for (int l = 0; l < 2; l++) manual[l] = 0;
+    endtask
+
+    // ========================================================================
     // XOFF hysteresis probes
     // ========================================================================
 
@@ -1735,6 +1791,7 @@ package louise_aqm_tb_pkg;
 
       // headroom count of every group past 2^16 and back
       climb_groups(1, 66000);
+      group_borrows(1);
       drain_and_check();
     endtask
 
@@ -2107,6 +2164,7 @@ package louise_aqm_tb_pkg;
 
       // shared count of every group past 2^16 and back
       climb_groups(0, 66000);
+      group_borrows(0);
       drain_and_check();
     endtask
 
