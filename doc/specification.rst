@@ -226,7 +226,7 @@ transfer and the edge at which its response is raised; and a change of mode duri
 
 The outline is a rectangle 1.3 times as wide as it is tall, sized for 52% utilization (cells and macros over the
 core area, padding not counted) at the synthesis of each release, and then fixed. Release 1.1's outline is
-157.248 x 120.96 um (19,021 um2, 51.7%), derived in the floorplan settings.
+157.248 x 120.96 um (19,021 um2, 51.7%), derived in the floorplan settings, and release 1.2 keeps it.
 
 Lane A's four macros stand upright at the west edge, two in the north-west corner and two in the south-west, flush
 with the die edges. Each pair stands side by side with at least 10 um between the pins of the outer macro and the
@@ -241,6 +241,58 @@ near its west end. The keep-out is 12 x 12 um, centred one third of the width fr
 height (x = 46.416 to 58.416 um, y = 54.48 to 66.48 um). The chip fills it with its process monitor, a ring
 oscillator drawn on M1 to M3. The block has no shape on M1 to M3 inside it (no cell, row, rail, wire or via), and
 its signal wires and supply straps on M4 and above may cross it.
+
+7.1 Spare cells
+---------------
+
+From release 1.2 the base layers carry spare cells, so that a change of function after the masks are made needs new
+metal and vias only. The kinds follow the gates that a typical change of this block takes. A new configuration
+bit needs a scan flop and a 2-to-1 select, which is an AOI22 with an inverter because the library has no
+multiplexer. A register decode of seven address bits takes three or four NAND2, NOR2 and AND2 gates. An enable or a
+qualifier of an existing signal is an AND2 or OR2, or an AOI21 or OAI21 where it merges into a term. XOR2 and
+XNOR2 serve a compare or a parity bit. Inverters and buffers come in two drives (x2 for a local net, x4 for a net
+across the cluster pitch), and a delay cell (HB1xp67) mends hold on a new short path. Such a change takes 10 to 15
+gates and one or two flops near each place that it touches, which one cluster holds.
+
+Each cluster holds the cells below. The gates are RVT, the main flavour of the logic, and the flops are LVT like the
+core's own flops.
+
+=====================  =======  =======  ===========================================
+Kind                   Cluster  Block    Use
+=====================  =======  =======  ===========================================
+INVx2, INVx4           1 + 1    84       Inversion, a select's second phase
+BUFx2, BUFx4           1 + 1    84       Fan-out and long nets of a patch
+NAND2x1, NOR2x1        2 + 2    168      Decodes
+AND2x2                 2        84       Enables and qualifiers
+OR2x2                  1        42       Merged conditions
+AOI21x1, OAI21x1       1 + 1    84       An enable merged into a term
+AOI22x1                1        42       A 2-to-1 select, with an inverter
+XOR2x1, XNOR2x1        1 + 1    84       Compares and parity
+HB1xp67                1        42       Hold delay
+SDFHx1 (LVT)           2        84       New register bits
+TIELOx1                1        42       The cluster's tie cell (not a spare)
+=====================  =======  =======  ===========================================
+
+The 42 clusters hold 798 spares and 42 tie cells, 1.4% of the placed cells (Louise-AQM Runs, run 18). Their
+centres lie on a grid of 7 columns and 6 rows over the die (a pitch of 22.46 x 20.16 um), and a point on a macro, on
+the keep-out or within 2 um of either is dropped. At this outline none is dropped: the points at the west and east
+edges fall into the 10 um channels between the macros of a pair and into the band between the pairs. Every flop of
+the core then lies within half a pitch in each direction of a cluster, 21.3 um by Manhattan distance, and the flow
+stops if a placed flop lies more than 32 um from the nearest cluster (21.1 um in run 18).
+
+The spares are added after the first global placement, legalized once with the rest and then fixed. Their inputs
+are tied to the cluster's TIELO cell, never to a rail, and their outputs are left open. Spare gates and tie cells
+are held (dont_touch) from the start, so repair never removes, resizes or moves them. Spare flops are held once the
+clock tree is built, since the tree builder does not accept a held sink. AOI22 and the scan flops have five signal
+pins and keep the padding of rule 2 (section 10) like any such cell, and an unused spare has no wire to break rules 1
+and 3.
+
+The spare flops are stitched into the eight chains by location, like every other flop, and hang on the clock leaf
+nearest to them, fed from the ungated ``clk``. A flop that a metal-only change adds could neither join a chain nor
+get a clock without changing the chains and the tree, so both are part of the base. Unused, a spare flop holds 0 in
+functional mode, its D input on the tie cell, and its output loads only the next flop's scan input, so the netlist
+stays equal to the RTL in functional mode. Used, it keeps its chain position and leaf, its D input takes the new
+logic, and it is timed and counted like any register. The 84 spare flops add 0.9% to the chains' 9,551 flops.
 
 8. Power grid
 =============

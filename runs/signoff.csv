@@ -4,16 +4,16 @@ louise_aqm,bench_decisions_per_cycle,2
 louise_aqm,bench_max_latency_cycles,6
 louise_aqm,bench_workload_end_ns,5484.86
 louise_aqm,bench_workload_start_ns,1956.86
-louise_aqm,cell_area_um2,8867.29
+louise_aqm,cell_area_um2,8985.39
 louise_aqm,core_area_um2,19020.7
 louise_aqm,die_area_um2,19020.7
 louise_aqm,excepted_endpoints,4
 louise_aqm,exceptions,8
-louise_aqm,hold_slack_ns,0.005697
+louise_aqm,hold_slack_ns,0.004622
 louise_aqm,max_delays_ns,11.176
 louise_aqm,period_ns,1.176
-louise_aqm,power_mw,84.8133
-louise_aqm,setup_slack_ns,0.052745
+louise_aqm,power_mw,85.0777
+louise_aqm,setup_slack_ns,0.037199
 louise_aqm,synth_cells,50266
-louise_aqm,timed_endpoints,40099
-louise_aqm,wire_length_um,519583
+louise_aqm,timed_endpoints,40267
+louise_aqm,wire_length_um,521015

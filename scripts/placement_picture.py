@@ -16,7 +16,9 @@ UNITS = [
     ("u_shared", "shared", "#009e73"),
     ("u_lane_b", "lane B", "#e69f00"),
     ("", "top level", "#d0006f"),
+    ("spare_", "spare cells", "#7b2fbe"),
 ]
+SPARE_UNIT = len(UNITS) - 1
 MACRO_COLOR = "#606060"
 KEEPOUT_COLOR = "#e00000"
 PIN_COLOR = "#000000"
@@ -27,6 +29,7 @@ SKIPPED_CLASSES = {"SPACER", "WELLTAP"}
 # Pins are some 80 nm wide, so each one is drawn as a tick outside the die
 PIN_TICK = 2500
 LEGEND_HEIGHT = 7000
+SPARE_GROWTH = 400
 
 
 def fail(message):
@@ -59,10 +62,12 @@ def argb(color):
 
 
 def unit_of(name):
-    for index, (prefix, _, _) in enumerate(UNITS[:-1]):
+    if name.startswith(UNITS[SPARE_UNIT][0]):
+        return SPARE_UNIT
+    for index, (prefix, _, _) in enumerate(UNITS[:-2]):
         if name.startswith(prefix + ".") or name.startswith(prefix + "/"):
             return index
-    return len(UNITS) - 1
+    return SPARE_UNIT - 1
 
 
 # ----- DEF reading ----------------------------------------------------------
@@ -186,7 +191,10 @@ def main():
         view.insert_layer(view.end_layers(), properties)
 
     draw(db.Region(die), "#ffffff", "#000000", pattern=1, width=3)
-    for region, (_, _, color) in zip(cells, UNITS):
+    # Spare cells are drawn 0.4 um larger all round, or a cluster would be a speck
+    for unit, (region, (_, _, color)) in enumerate(zip(cells, UNITS)):
+        if unit == SPARE_UNIT:
+            region = region.sized(SPARE_GROWTH)
         draw(region.merged(), color)
     draw(macros, MACRO_COLOR, "#000000", width=2)
     draw(keepouts, KEEPOUT_COLOR, KEEPOUT_COLOR, pattern=5, width=4)
@@ -194,8 +202,8 @@ def main():
 
     # ----- legend -----------------------------------------------------------
     font = db.TextGenerator.default_generator()
-    text_height = LEGEND_HEIGHT // 2
-    gap = text_height * 3 // 2
+    text_height = LEGEND_HEIGHT * 2 // 5
+    gap = text_height
     entries = [(label, color) for _, label, color in UNITS]
     entries += [("macro", MACRO_COLOR), ("keep-out", KEEPOUT_COLOR), ("pin", PIN_COLOR)]
     x = die.left
@@ -204,7 +212,7 @@ def main():
     for label, color in entries:
         swatch = db.Box(x, y, x + text_height, y + text_height)
         draw(db.Region(swatch), color)
-        text = font.text(label, layout.dbu, text_height * layout.dbu).moved(x + gap, y)
+        text = font.text(label, layout.dbu, text_height * layout.dbu).moved(x + gap * 3 // 2, y)
         labels += text
         x = text.bbox().right + gap
     draw(labels, "#000000")
