@@ -118,7 +118,8 @@ chip drives ``s_axi_aclken`` from the same divider phase that clocks its AXI mas
 
 A request taken at edge *t* is answered by a response that is driven after edge *t* + 5 and held for exactly one
 cycle, so every decision returns six cycles after its request. Responses leave in request order. The other response outputs are 0 in
-every cycle in which ``a_rsp_valid`` is low. A request is taken only while ``a_ready`` is high. Dequeue updates are taken under the same rule, independently of requests.
+every cycle in which ``a_rsp_valid`` is low, also after a core reset of any length that gives at least one reset
+edge (section 3.5). A request is taken only while ``a_ready`` is high. Dequeue updates are taken under the same rule, independently of requests.
 A lane takes one request and one dequeue update in every cycle.
 
 The decision for a request of queue *q*, ingress port *p*, group *pg*, color *c* and *n* cells is made in the
@@ -127,8 +128,9 @@ steps below, with the values defined in section 3.2.
 1. The occupancy is *raw* = (*C* − *D*) mod 2^17. If *raw* exceeds 65,536 the queue is taken as empty
    (*occ* = 0), the stored enqueue count is replaced by *D* and error bit ``QUEUE_UNDERFLOW`` of the lane is set.
    Otherwise *occ* = *raw*.
-2. The average *A* is a 32-bit value with 15 fraction bits. If *occ* is 0, *A* is taken as 0. Its integer part
-   is *avg* = *A* >> 15.
+2. The average *A* is a 32-bit value with 15 fraction bits. *A* is taken as 0 (a restart) if *raw* exceeds
+   65,536, or if *raw* is 0 while ``AVG_RESTART`` is 1. With ``AVG_RESTART`` at 0 an empty queue keeps its stored
+   *A*. Its integer part is *avg* = *A* >> 15.
 3. The WRED events use the profile entry of the queue's profile and color (color 3 uses the red entry) and the
    lane's random value *r*:
    ``mark_event`` = (*avg* >= ``MARK_MAX``) or (*r* < ``MARK_PMAX`` and *avg* > ``MARK_MIN`` + (*r* >> ``MARK_SHIFT``)),
@@ -155,8 +157,9 @@ steps below, with the values defined in section 3.2.
    response carries ``pool`` = ``POOL`` of the entry for every decision, and ``mark`` and ``hdrm`` only for an
    admitted packet.
 6. The queue's new state is written for every request, admitted, dropped or illegal: the enqueue count becomes
-   *C* (or *D* after an underflow) plus *n* if admitted, modulo 2^17. The average becomes 0 if *occ* is 0, else
-   *A* + ((*occ* × 2^15 − *A*) >>> ``WEIGHT``), the difference taken signed and shifted arithmetically.
+   *C* (or *D* after an underflow) plus *n* if admitted, modulo 2^17. The average becomes 0 after a restart (step 2),
+   else *A* + ((*occ* × 2^15 − *A*) >>> ``WEIGHT``), the difference taken signed and shifted arithmetically, also
+   for an empty queue (*occ* = 0) while ``AVG_RESTART`` is 0.
 
 The drop reasons are listed below.
 
@@ -255,7 +258,9 @@ After a core reset the pool sizes are 0, so every XOFF threshold is 0 and every 
 *L* + 1 until the pools are configured. Lossless requests are then dropped as ``HEADROOM`` until a headroom limit
 is configured, and lossy ones as ``POOL``.
 
-``rst_n`` must stay low for at least three ``clk`` cycles. The core reset leaves the AXI slave running. The AXI
+``rst_n`` must stay low for at least three ``clk`` cycles. A shorter pulse may be missed, or give a single reset
+edge. A single reset edge already clears every response output: from then on each response output other than
+``rsp_valid`` is 0 in every cycle in which ``rsp_valid`` is 0. The core reset leaves the AXI slave running. The AXI
 reset leaves configuration, counters and traffic as they were.
 
 4. AXI4-Lite
@@ -308,6 +313,7 @@ Address           Access  Name                    Contents
 0x0028            RW      ``XOFF_CONFIG``         [3:0] ``XOFF_ALPHA``, [5:4] ``XOFF_POOL``
 0x002C            RW      ``XOFF_HYSTERESIS``     [16:0]
 0x0030            RW      ``PORT_ALPHA``          [3:0]
+0x0034            RW      ``CONTROL``             [0] ``AVG_RESTART``, reset 1 (section 3.1, step 2)
 0x0100 + 4k       RO      ``POOL_USAGE``\ [k]     [16:0]
 0x0110            RO      ``HDRM_POOL_USAGE``     [16:0]
 0x0200 + 4g       RO      ``INGRESS_SHARED``\ [g]  [16:0], g = 2p + pg, 0 to 63
@@ -372,6 +378,8 @@ AXI write to a profile entry, queue in flight      Requests taken at edge *t* us
                                                    up to *t* + 1, the old entry otherwise
 AXI write to a queue's profile index               Requests taken at edge *t* use it when it executes at an edge
                                                    up to *t*
+AXI write to ``CONTROL`` (``AVG_RESTART``)         Requests taken at edge *t* use the new bit when it executes at
+                                                   an edge up to *t* + 3, the old bit otherwise
 Memory read and write of one word at one edge      The read returns the old word
 Counter at 0 and a dequeue                         Saturates at 0, error bit set
 Counter at 131,071 and an enqueue                  Saturates at 131,071
