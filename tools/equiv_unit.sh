@@ -7,6 +7,7 @@
 # STEP_FILEs are versions of the module between the two, used as hints.
 # EQUIV_UNIT_MODE=replace with EQUIV_UNIT_HOLD="name=value .." suits units
 # whose scan behaviour differs; the default pairs every register.
+# A held input that only the candidate has is added to a wrapped golden.
 
 set -u -o pipefail
 
@@ -68,11 +69,91 @@ ref_args=()
 for lib in "${libs[@]}"; do ref_args+=(--lib "$lib"); done
 golden_files=("$golden/aqm_pkg.sv")
 [ -s "$golden/aqm_clock_gate.sv" ] && golden_files+=("$golden/aqm_clock_gate.sv")
-gatesyn ref --top "$module" "${ref_args[@]}" --threads "$threads" --findings in/findings.txt \
-  -o in/ref.v "${golden_files[@]}" "$golden/$module.sv" > ref.log 2>&1 || { tail -5 ref.log; fail "reference not written"; }
-if grep -q '^stop' in/findings.txt; then
-  grep '^stop' in/findings.txt
-  fail "reference refused"
+reference() {
+  gatesyn ref --top "$module" "${ref_args[@]}" --threads "$threads" --findings in/findings.txt \
+    -o in/ref.v "${golden_files[@]}" "$1" > ref.log 2>&1 || { tail -5 ref.log; fail "reference not written"; }
+  if grep -q '^stop' in/findings.txt; then
+    grep '^stop' in/findings.txt
+    fail "reference refused"
+  fi
+}
+reference "$golden/$module.sv"
+
+# ----- ports ----------------------------------------------------------------
+ports() {
+  awk '/^endmodule/ { exit }
+       $1 == "input" || $1 == "output" || $1 == "inout" {
+         line = $0
+         sub(/;.*/, "", line)
+         sub(/^[ \t]*(input|output|inout)[ \t]*/, "", line)
+         range = ""
+         if (match(line, /^\[[^]]*\]/)) {
+           range = substr(line, 1, RLENGTH)
+           line = substr(line, RLENGTH + 1)
+         }
+         count = split(line, names, /[ \t,]+/)
+         for (item = 1; item <= count; item++)
+           if (names[item] != "") print names[item], $1, range
+       }' "$1"
+}
+ports in/ref.v > golden.ports
+ports in/net.v > candidate.ports
+[ -s golden.ports ] && [ -s candidate.ports ] || fail "no ports read from in/ref.v or in/net.v"
+
+held_value() {
+  local pair
+  for pair in $hold; do
+    [ "${pair%%=*}" = "$1" ] && { echo "${pair#*=}"; return 0; }
+  done
+  return 1
+}
+declaration() {
+  printf '  %-6s wire %-8s %s' "$2" "$3" "$1"
+}
+added=()
+added_ports=()
+while read -r name direction range; do
+  grep -q "^$name " golden.ports && continue
+  [ "$direction" = input ] || fail "$direction $name of the candidate is missing from the golden"
+  value=$(held_value "$name") \
+    || fail "input $name of the candidate is missing from the golden and not held (EQUIV_UNIT_HOLD=\"$name=VALUE\")"
+  added+=("$name=$value")
+  added_ports+=("$(declaration "$name" "$direction" "$range")")
+done < candidate.ports
+
+# ----- wrapped golden -------------------------------------------------------
+# The golden is renamed and wrapped so that it takes the candidate's held
+# inputs, which it leaves unused.
+joined() {
+  printf '%s' "$1"
+  shift
+  printf ',\n%s' "$@"
+  echo
+}
+if [ ${#added[@]} -gt 0 ]; then
+  mkdir -p golden
+  wrapped=golden/$module.sv
+  sed "s/^\([[:space:]]*module[[:space:]]\+\)$module\b/\1${module}_golden/" "$golden/$module.sv" > "$wrapped"
+  grep -q "module[[:space:]]\+${module}_golden\b" "$wrapped" || fail "module $module not found in $golden/$module.sv"
+  declarations=()
+  connections=()
+  while read -r name direction range; do
+    declarations+=("$(declaration "$name" "$direction" "$range")")
+    connections+=("    .$name ($name)")
+  done < golden.ports
+  declarations+=("${added_ports[@]}")
+  {
+    echo
+    echo "module $module ("
+    joined "${declarations[@]}"
+    echo ");"
+    echo "  ${module}_golden golden ("
+    joined "${connections[@]}"
+    echo "  );"
+    echo "endmodule"
+  } >> "$wrapped"
+  reference "$work/$wrapped"
+  echo "equiv_unit: inputs added to the golden, unused and held: ${added[*]}"
 fi
 
 # ----- hints ----------------------------------------------------------------
