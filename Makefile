@@ -356,7 +356,7 @@ check-xprop:
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT    ?= build/signoff/ci
-CI_FUNCTION    ?= lock,design,bench,mutants,coverage
+CI_FUNCTION    ?= lock,design,bench,mutants,coverage,faults
 CI_STEPS       := ci-function ci-flow equiv ci-early check-floorplan
 
 ci-function:

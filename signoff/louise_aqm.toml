@@ -114,3 +114,39 @@ release = true
 name  = "xoff_clear_with_headroom"
 patch = "tests/cases/xoff_clear_headroom.patch"
 fails = "bench"
+
+# Faults of the average restart, CONTROL and the response flags
+[[fault]]
+name  = "avg_restart_ignored"
+patch = "tests/cases/avg_restart_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name  = "underflow_without_restart"
+patch = "tests/cases/underflow_without_restart.patch"
+fails = "bench"
+
+[[fault]]
+name  = "avg_restart_late"
+patch = "tests/cases/avg_restart_late.patch"
+fails = "bench"
+
+[[fault]]
+name  = "control_reset_zero"
+patch = "tests/cases/control_reset_zero.patch"
+fails = "bench"
+
+[[fault]]
+name  = "control_write_ignored"
+patch = "tests/cases/control_write_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name  = "rsp_mark_ungated"
+patch = "tests/cases/rsp_mark_ungated.patch"
+fails = "bench"
+
+[[fault]]
+name  = "rsp_hdrm_ungated"
+patch = "tests/cases/rsp_hdrm_ungated.patch"
+fails = "bench"
