@@ -408,25 +408,32 @@ Run                                            Covers
 ``+test=workload``                             A request and a dequeue update on both lanes in every cycle, mixed
                                                traffic with XOFF and headroom, decisions per cycle and latency
 ``+test=ordering``                             Back-to-back requests to one queue, dequeues A-B-A, A-B-C-A, A-A and
-                                               round robin, enqueue and dequeue at one edge, queues sharing a word
-``+test=config``                               Register map, strobes, SLVERR cases, profile, pool and alpha changes
-                                               while packets are buffered, every counter back to zero
+                                               round robin, enqueue and dequeue at one edge, queues sharing a word,
+                                               ``AVG_RESTART`` written under full traffic on both lanes and the
+                                               request from which each write takes effect
+``+test=config``                               Register map, strobes, SLVERR cases, ``CONTROL``, profile, pool and
+                                               alpha changes while packets are buffered, every counter back to zero
 ``+test=core_reset``                           Core reset in mid-traffic, stray dequeues, a pool shrunk below its
-                                               usage, a reset with a full buffer
+                                               usage, a reset with a full buffer, resets of one and two reset edges
+                                               under marked and headroom traffic
 ``+test=axi``                                  Access during and right after a core reset, a transfer taken just
                                                before one, AXI reset with BVALID or RVALID high, mixed colors
 ``+test=resets``, two variants                 Each reset alone and both together at their minimum length, swept
                                                over the cycles of a transfer, from a random start state
 ``+test=fields``                               Illegal lengths and colors, field extremes, counters at 0 and full
                                                scale, XOFF hysteresis and two pauses, lossless never dropped, a
-                                               burst, an idle period and a single packet
+                                               burst, an idle period and a single packet, drained queues with a
+                                               high average and underflows at each value of ``AVG_RESTART``
 ``+test=random``, three seeds                  Random configuration, traffic, AXI operations and resets
 ``+test=scan_capture``                         Capture mode: reset synchronizer bypassed, every clock gate and the
                                                ``aclk`` gate open, traffic, AXI transfers and resets
 =============================================  ===================================================================
 
-The RTL is frozen at commit e16cd59. Any later change to it names the report, review finding or failing test that
-calls for it, and CI holds line and branch coverage from then on.
+In every run the testbench checks, on both lanes and in every cycle from the first reset edge on, that each
+response output other than ``rsp_valid`` is 0 while ``rsp_valid`` is 0.
+
+The RTL was frozen at commit e16cd59. Any later change to it names the report, review finding, failing test or
+change request that calls for it, and CI holds line and branch coverage from then on.
 
 13. Targets
 ===========
