@@ -200,7 +200,6 @@ module aqm_queue_state
   logic empty;
   logic low_greater;
   logic underflow;
-  logic occupancy_zero;
   logic restart;
   logic queue_over_no_borrow;
   logic queue_over_borrow;
@@ -213,17 +212,17 @@ module aqm_queue_state
   assign underflow = borrow ? (!check_dequeue[16] | count[16] | low_greater)
                             : (count[16] & !check_dequeue[16] & low_greater);
 
-  assign occupancy_zero = empty | underflow;
-
   // AVG_RESTART is taken from the register file without a copy, so a write
   // reaches every request whose loop stage follows its execution edge.
+  // An empty queue left unrestarted takes the queue test from the compare
+  // with the check-stage sum, which gives the result of the test at zero.
   assign restart = underflow | (empty & avg_restart);
 
   assign queue_over_no_borrow = $signed({2'b00, count}) > check_queue_sum;
   assign queue_over_borrow    = $signed({2'b01, count}) > check_queue_sum;
 
-  assign queue_fail = occupancy_zero ? check_queue_fail_at_zero
-                                     : (borrow ? queue_over_borrow : queue_over_no_borrow);
+  assign queue_fail = restart ? check_queue_fail_at_zero
+                              : (borrow ? queue_over_borrow : queue_over_no_borrow);
 
   // WRED events
   logic [16:0] average_integer;
