@@ -21,8 +21,11 @@ later change of function needs new metal and vias only. 42 clusters on a 7 x 6 g
 and buffers in two drives, NAND2, NOR2, AND2, OR2, AOI21, OAI21, AOI22, XOR2, XNOR2, a delay cell and two scan
 flops each) and a tie cell each; the plan is in the Louise-AQM Specification, section 7.1. `make signoff` with
 `--record` gave SIGNOFF PASS with every project check passing (Louise-AQM Runs, run 18, on commit a7d9a49 with
-the documents of this commit). The release run from a fresh clone of this commit is still to be made. Release
-1.1 is commit e793121 and release 1.0 commit daac254.
+the documents of release 1.2's commit). Release 1.2 is commit 3803c70: in a fresh clone of it with an empty build
+folder, `make signoff` and then `signoff run signoff/louise_aqm.toml --release` on the same build both gave
+SIGNOFF PASS with nothing pending, and the routed DEF has the same SHA-256 sum as run 18's (run 20). Release 1.1
+is commit e793121 and release 1.0 commit daac254. The change request of release 1.2.1 is under way on top of it
+(its specification, RTL, model and bench are in; its metal-only layout is not yet).
 
 "Placed cells" is the sign-off's count throughout: every standard cell of the routed layout, clock and repair
 buffers, spares and their tie cells included, without fill, taps and macros. The runs table counts the layout's
