@@ -15,6 +15,13 @@ PYTHON      ?= python3
 PYTHON_EXE  ?= python3
 FINAL        = $(BUILD)/final
 
+# Release 1.2's layout, rebuilt from its own commit, is the base of the
+# metal-only change (see the base stage below)
+BASE_COMMIT     := 3803c70df4377d7e33bf80224e355d5da28fe70e
+BASE_DEF_SHA256 := a8ae9ab98e4c5690cabe55ca682f45dc83975a908bf86276d1f73e158608a8b9
+BASE_SRC        := build/base/src
+BASE_BUILD      := $(BASE_SRC)/build/$(DESIGN)
+
 RTL_FILES = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 CLOCK_PORTS = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_JSON))
 RTL_INCS  = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get("inc", [])))' $(DESIGN_JSON))
@@ -27,10 +34,10 @@ export NETLIST   := $(BUILD)/01_synth.v
 
 COMMON := $(LIB)/common.tcl $(BLOCK_DIR)/setup.tcl $(SDC)
 
-.PHONY: all synth rules floorplan scan power global_place place cts global_route route final eco \
+.PHONY: all synth rules floorplan scan power global_place place cts global_route route final eco base metal patch-list \
         ci-flow check-floorplan check-rules check-slvt check-utilization check-clock check-scan checks \
         check-spoiled clock-corners stages views check-views check-views-spoiled signoff-layout picture versions clean FORCE
-all: eco
+all: metal
 
 synth:        $(BUILD)/01_synth.v
 rules:        $(BUILD)/rules.tcl
@@ -44,6 +51,8 @@ global_route: $(BUILD)/08_grt.odb
 route:        $(BUILD)/09_route.odb
 final:        $(BUILD)/10_final.odb
 eco:          $(BUILD)/11_eco.odb
+base:         $(BASE_BUILD)/11_eco.odb
+metal:        $(BUILD)/12_metal.odb
 
 # ----- layout merge ---------------------------------------------------------
 # The macro has no layout of its own and stays an empty cell (a black box)
@@ -160,22 +169,78 @@ $(BUILD)/11_eco.odb: $(BUILD)/11_eco.key
 	$(call layout_stage,$(LIB)/eco.tcl)
 	$(MERGE_GDS) $(BUILD)/11_eco.def $(BUILD)/11_eco.gds > $(BUILD)/11_eco.gds.log 2>&1 \
 	  || { tail -5 $(BUILD)/11_eco.gds.log; exit 1; }
-	mkdir -p $(FINAL)
-	cp $(BUILD)/11_eco.def $(FINAL)/$(DESIGN).def
-	cp $(BUILD)/11_eco.v $(FINAL)/$(DESIGN).v
-	cp $(BUILD)/11_eco.gds $(FINAL)/$(DESIGN).gds
 
 # Detailed routing alone may take the router's own thread count
 $(BUILD)/09_route.odb: $(BUILD)/09_route.key
 	$(PNR_ROUTE_RUN) $(LIB)/detail_route.tcl > $(basename $@).log 2>&1 \
 	  || { tail -20 $(basename $@).log; test ! -f $@ || mv $@ $(basename $@).failed.odb; exit 1; }
 
+# ----- base of the metal-only change ---------------------------------------
+# The base is built in a tree of its own from its commit's files. The DEF's
+# checksum is that of the layout which the release 1.2 sign-off judged.
+build/base/commit.key: FORCE
+	@mkdir -p $(@D)
+	@echo $(BASE_COMMIT) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+
+$(BASE_BUILD)/11_eco.odb: build/base/commit.key
+	rm -rf $(BASE_SRC)
+	mkdir -p $(BASE_SRC)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
+	cd $(BASE_SRC) && env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u BLOCK_DIR -u BUILD_DIR \
+	  make eco THREADS=$(THREADS) > ../make.log 2>&1 || { tail -20 ../make.log; exit 1; }
+	@echo "$(BASE_DEF_SHA256)  $(BASE_BUILD)/11_eco.def" | sha256sum --check --quiet \
+	  || { echo "base: $(BASE_BUILD)/11_eco.def differs from the layout that release 1.2 signed off"; exit 1; }
+	@echo "base: release 1.2 rebuilt from $(BASE_COMMIT), DEF sha256 $(BASE_DEF_SHA256)"
+
+# ----- metal-only change ----------------------------------------------------
+# The patch list is generated from the base and the new synthesis and kept in
+# the repository; the stage refuses to run on a list that is out of date.
+PATCH_LIST   := flow/$(DESIGN)/eco_patch.tsv
+PATCH_INPUTS := $(BASE_BUILD)/11_eco.v $(BASE_BUILD)/11_eco.def $(BUILD)/01_synth.v $(BUILD)/12_slack.tsv
+PATCH_RUN     = $(PYTHON) scripts/eco_patch.py --base $(BASE_BUILD)/11_eco.v --base-def $(BASE_BUILD)/11_eco.def \
+  --new $(BUILD)/01_synth.v --slack $(BUILD)/12_slack.tsv --flow-home $(FLOW_HOME) --work $(BUILD)/patch
+
+# Setup slack of the base's endpoints orders the patch, worst first
+$(BUILD)/12_slack.tsv: $(BASE_BUILD)/11_eco.odb $(LIB)/endpoint_slack.tcl
+	SLACK_LAYOUT=$(BASE_BUILD)/11_eco SLACK_FILE=$@ $(PNR_RUN) $(LIB)/endpoint_slack.tcl \
+	  > $(BUILD)/12_slack.log 2>&1 || { tail -5 $(BUILD)/12_slack.log; exit 1; }
+
+$(BUILD)/12_patch.tsv: $(PATCH_INPUTS) scripts/eco_patch.py
+	@mkdir -p $(BUILD)/patch
+	$(PATCH_RUN) --patch $@ --netlist $(BUILD)/12_patch.v > $(BUILD)/12_patch.log 2>&1 \
+	  || { tail -20 $(BUILD)/12_patch.log; exit 1; }
+
+patch-list: $(BUILD)/12_patch.tsv
+	cp $< $(PATCH_LIST)
+
+$(BUILD)/12_metal.key: FORCE | $(BASE_BUILD)/11_eco.odb $(BUILD)/12_patch.tsv
+	@cmp -s $(BUILD)/12_patch.tsv $(PATCH_LIST) \
+	  || { echo "metal: $(PATCH_LIST) differs from the patch generated now; make patch-list writes it"; exit 1; }
+	$(call content_key,build/base/commit.key $(PATCH_LIST) $(COMMON) $(LIB)/metal_eco.tcl $(LIB)/eco_apply.tcl \
+	  $(LIB)/reports.tcl $(LIB)/merge_gds.py $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/power.tcl \
+	  $(BLOCK_DIR)/eco.tcl $(PNR_HOOKS))
+
+$(BUILD)/12_metal.odb: $(BUILD)/12_metal.key $(BUILD)/rules.tcl
+	ECO_BASE_ODB=$(BASE_BUILD)/11_eco.odb ECO_PATCH=$(PATCH_LIST) $(PNR_ROUTE_RUN) $(LIB)/metal_eco.tcl \
+	  > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	$(MERGE_GDS) $(BUILD)/12_metal.def $(BUILD)/12_metal.gds > $(BUILD)/12_metal.gds.log 2>&1 \
+	  || { tail -5 $(BUILD)/12_metal.gds.log; exit 1; }
+	mkdir -p $(FINAL)
+	cp $(BUILD)/12_metal.def $(FINAL)/$(DESIGN).def
+	cp $(BUILD)/12_metal.v $(FINAL)/$(DESIGN).v
+	cp $(BUILD)/12_metal.gds $(FINAL)/$(DESIGN).gds
+
+# ----- released layout ------------------------------------------------------
+# Views, checks and sign-off read the layout of the metal-only change
+LAYOUT := $(BUILD)/12_metal
+
 # ----- hand-off views -------------------------------------------------------
 # Timing views are written without set_driving_cell, whose slow cell would
 # count into every arc of the model.
 VIEWS     := $(BUILD)/views
-VIEW_RUN   = VIEW_DIR=$(VIEWS) $(PNR_RUN) $(LIB)/views.tcl
-views: $(BUILD)/11_eco.odb
+VIEW_RUN   = VIEW_DIR=$(VIEWS) VIEW_DB=$(LAYOUT).odb $(PNR_RUN) $(LIB)/views.tcl
+views: $(LAYOUT).odb
 	@mkdir -p $(VIEWS)
 	for mode in func shift; do \
 	  sed '/^set_driving_cell/d' constraints/$$mode.sdc > $(VIEWS)/$$mode.undriven.sdc; \
@@ -195,8 +260,8 @@ views: $(BUILD)/11_eco.odb
 	  $(VIEWS)/$(DESIGN).raw.lef $(VIEWS)/$(DESIGN).lef >> $(VIEWS)/abstract.log 2>&1 \
 	  || { tail -5 $(VIEWS)/abstract.log; exit 1; }
 	rm -f $(VIEWS)/$(DESIGN).raw.lef $(VIEWS)/$(DESIGN).abstract.txt
-	cp $(BUILD)/11_eco.gds $(VIEWS)/$(DESIGN).gds
-	cp $(BUILD)/11_eco.v $(VIEWS)/$(DESIGN).v
+	cp $(LAYOUT).gds $(VIEWS)/$(DESIGN).gds
+	cp $(LAYOUT).v $(VIEWS)/$(DESIGN).v
 	rm -f $(VIEWS)/*.undriven.sdc
 	@ls -l $(VIEWS)
 
@@ -204,7 +269,7 @@ views: $(BUILD)/11_eco.odb
 # reserved tracks, models against the flat block, constraints. It reads what
 # make views left and builds nothing.
 CHECK_VIEWS_DIR ?= $(VIEWS)/check
-CHECK_VIEWS_DEF ?= $(BUILD)/11_eco.def
+CHECK_VIEWS_DEF ?= $(LAYOUT).def
 check-views:
 	@mkdir -p $(CHECK_VIEWS_DIR)
 	VIEWS=$(VIEWS) CHECK_DIR=$(CHECK_VIEWS_DIR) CHECK_DEF=$(CHECK_VIEWS_DEF) CHECK_PYTHON=$(PYTHON_EXE) \
@@ -218,7 +283,7 @@ check-views-spoiled:
 
 # ----- placement picture ----------------------------------------------------
 # Reads the routed DEF as it stands and builds nothing
-PICTURE_DEF ?= $(BUILD)/11_eco.def
+PICTURE_DEF ?= $(LAYOUT).def
 picture:
 	@test -f $(PICTURE_DEF) || { echo "picture: FAIL no $(PICTURE_DEF), make eco writes it"; exit 1; }
 	@mkdir -p doc/pictures
@@ -227,7 +292,7 @@ picture:
 	  --lef $(PLATFORM)/lef/fakeregfile_128x64.lef $(PICTURE_DEF) doc/pictures/placement.png
 
 # ----- checks ---------------------------------------------------------------
-CHECK_LAYOUT ?= $(BUILD)/11_eco
+CHECK_LAYOUT ?= $(LAYOUT)
 check-floorplan: $(BUILD)/02_floorplan.odb $(BUILD)/05_global_place.odb
 	CHECK_STAGE=floorplan CHECK_DB=$(BUILD)/02_floorplan.odb $(PNR_RUN) scripts/check_floorplan.tcl \
 	  > $(BUILD)/check_floorplan.02.log 2>&1 || { cat $(BUILD)/check_floorplan.02.log | grep -v '^read'; exit 1; }
@@ -271,7 +336,7 @@ clock-corners: $(CHECK_LAYOUT).odb
 
 # The chains as ordered after the clock tree are the reference for the
 # shift test on the final netlist
-SCAN_REFERENCE ?= $(BUILD)/07_cts.odb
+SCAN_REFERENCE ?= $(BASE_BUILD)/07_cts.odb
 SCAN_DIR       ?= $(BUILD)/scan
 check-scan: $(CHECK_LAYOUT).odb $(SCAN_REFERENCE)
 	@mkdir -p $(SCAN_DIR)
@@ -290,13 +355,13 @@ checks: check-rules check-slvt check-utilization check-clock check-scan
 SPOILED     ?= $(BUILD)/spoiled
 SPOIL_NAMES := clock_layers padding reserved_track scan_chain slvt_share clock_drive unplaced_cell
 
-$(SPOILED)/%.odb: tests/cases/spoil_%.tcl tests/cases/spoil_setup.tcl $(BUILD)/11_eco.odb $(BUILD)/rules.tcl
+$(SPOILED)/%.odb: tests/cases/spoil_%.tcl tests/cases/spoil_setup.tcl $(LAYOUT).odb $(BUILD)/rules.tcl
 	@mkdir -p $(@D)
-	CHECK_DB=$(BUILD)/11_eco.odb SPOILED_DB=$@ $(PNR_RUN) $< > $(basename $@).log 2>&1 \
+	CHECK_DB=$(LAYOUT).odb SPOILED_DB=$@ $(PNR_RUN) $< > $(basename $@).log 2>&1 \
 	  || { tail -5 $(basename $@).log; exit 1; }
 	@grep '^spoil' $(basename $@).log
 
-$(SPOILED)/%.spef: $(BUILD)/11_eco.spef
+$(SPOILED)/%.spef: $(LAYOUT).spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -341,8 +406,8 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/01_synth.v
 	  $(EQUIV_RUN) $(DESIGN) $(EQUIV_NETLIST) $(BUILD)/synth/stages $(EQUIV_DIR) $(RTL_FILES)
 
 # The routed netlist against the RTL, likewise
-equiv-final: $(BUILD)/11_eco.odb
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/11_eco.v EQUIV_DIR=$(BUILD)/equiv_final
+equiv-final: $(LAYOUT).odb
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT).v EQUIV_DIR=$(BUILD)/equiv_final
 
 # ----- four-state reset check -----------------------------------------------
 # No control output may be unknown once both resets have acted
@@ -381,7 +446,7 @@ ci-steps:
 # The whole block from its sources to the final layout and views, the
 # sign-off command on every check, then the project's own checks
 .PHONY: signoff
-signoff: eco views
+signoff: metal views
 	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
 	  $(MAKE) --no-print-directory checks check-views check-xprop equiv-final || status=1; \
 	  exit $$status
@@ -391,7 +456,7 @@ signoff: eco views
 comma              := ,
 LAYOUT_ONLY        ?= slack,electrical
 LAYOUT_SIGNOFF_OUT ?= build/signoff-$(subst $(comma),-,$(LAYOUT_ONLY))
-signoff-layout: $(BUILD)/11_eco.odb
+signoff-layout: $(LAYOUT).odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(LAYOUT_ONLY) -j $(THREADS) --out $(LAYOUT_SIGNOFF_OUT)
 
 versions:
