@@ -34,7 +34,7 @@ export NETLIST   := $(BUILD)/01_synth.v
 
 COMMON := $(LIB)/common.tcl $(BLOCK_DIR)/setup.tcl $(SDC)
 
-.PHONY: all synth rules floorplan scan power global_place place cts global_route route final eco base metal patch-list \
+.PHONY: all synth rules floorplan scan power global_place place cts global_route route final eco base metal patch-list patch-proof \
         ci-flow check-floorplan check-rules check-slvt check-utilization check-clock check-scan checks \
         check-spoiled clock-corners stages views check-views check-views-spoiled signoff-layout picture versions clean FORCE
 all: metal
@@ -208,8 +208,12 @@ $(BUILD)/12_slack.tsv: $(BASE_BUILD)/11_eco.odb $(LIB)/endpoint_slack.tcl
 
 $(BUILD)/12_patch.tsv: $(PATCH_INPUTS) scripts/eco_patch.py
 	@mkdir -p $(BUILD)/patch
-	$(PATCH_RUN) --patch $@ --netlist $(BUILD)/12_patch.v > $(BUILD)/12_patch.log 2>&1 \
-	  || { tail -20 $(BUILD)/12_patch.log; exit 1; }
+	$(PATCH_RUN) --patch $@ --netlist $(BUILD)/12_patch.v --proof-netlist $(BUILD)/12_patch.proof.v \
+	  > $(BUILD)/12_patch.log 2>&1 || { tail -20 $(BUILD)/12_patch.log; exit 1; }
+
+# The patched netlist proved equal to the new RTL before the layout takes it
+patch-proof: $(BUILD)/12_patch.tsv
+	bash tests/cases/eco_prove.sh $(BUILD)/12_patch.proof.v $(BUILD)/patch_proof
 
 patch-list: $(BUILD)/12_patch.tsv
 	cp $< $(PATCH_LIST)

@@ -2478,6 +2478,8 @@ def main():
                         help="build every changed point from spares, with no rewire of base cells")
     parser.add_argument("--verify-netlist", help="also check this netlist (the block after the patch) "
                         "against the new netlist")
+    parser.add_argument("--proof-netlist", help="the patched netlist with each new register's spare flop "
+                        "under the register's own name, for the equivalence tool")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     options = parser.parse_args()
@@ -2503,6 +2505,18 @@ def main():
     except Refused as reason:
         print("eco_patch: REFUSED %s" % reason, file=sys.stderr)
         return 1
+    # The equivalence tool pairs registers by name, and a spare flop that
+    # stands for a new register otherwise pairs with nothing
+    if options.proof_netlist:
+        text = open(options.netlist).read()
+        for register, spare in sorted(engine.flop_of.items()):
+            text, count = re.subn(r"(\n\s*\S+\s+)%s(\s*\()" % re.escape(spare),
+                                  lambda match: match.group(1) + "\\" + register + " " + match.group(2), text, count=1)
+            if count != 1:
+                print("eco_patch: REFUSED spare flop %s not found in the patched netlist" % spare, file=sys.stderr)
+                return 1
+        with open(options.proof_netlist, "w") as channel:
+            channel.write(text)
     for line in engine.log:
         print("eco_patch: %s" % line)
     gates = ", ".join("%s %d" % (master, count) for master, count in sorted(used.items())) or "none"

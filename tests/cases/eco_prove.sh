@@ -3,6 +3,8 @@
 # eco_prove.sh : formal proof of a patched netlist
 # ---------------------------------------------------------------------------
 # Usage: eco_prove.sh PATCHED_NETLIST WORK
+# PATCHED_NETLIST is the generator's --proof-netlist, whose spare flops carry
+# the names of the registers that they stand for.
 # The proof runs in the tree that holds the changed RTL and its synthesis
 # stages (ECO_NEW_TREE, the project root by default).
 set -u
