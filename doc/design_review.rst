@@ -143,3 +143,46 @@ A6    In capture mode every table entry follows the     low       The specificat
       write bus at each edge, not only after a write
 ====  ================================================  ========  ============================================  ============================
 
+
+1.5 Spare cells, change request and metal-only change reading
+-------------------------------------------------------------
+
+Before the metal-only work of release 1.2.1, the spare-cell plan (Louise-AQM Specification, section 7.1), the
+change request (CONTROL and the response outputs) and the method of the metal-only change were read by a reviewer
+who had no part in them, against release 1.2's layout and timing. The findings are listed below, most severe
+first.
+
+====  ================================================  ========  ============================================  ============================
+ID    Failing case                                      Severity  Fix                                           Covered by
+====  ================================================  ========  ============================================  ============================
+B1    A trial patch cut the write path of the new       high      Vector segments that give buses a common      Run 21: the same changed
+      register and left 0x0034 unmapped, and still                word, small words with single bits mostly     points for every seed, and
+      matched the new netlist on fresh random                     high, and one-hot words; no leaf is taken     the patch proved equal to
+      vectors: the write enable needs 19 conditions               as a constant unless the new netlist ties     the new RTL
+      at once, which no uniform vector met                        it; every patch is proved before use
+B2    A trial patch put two to nine RVT x1 spare        high      The RTL takes one restart select for every    Run 21: each lane's select
+      gates on loop-stage paths with 52 to 69 ps of               select of the loop stage, so the occupancy    is one spare gate and one
+      setup slack                                                 test's net becomes it through one gate and    rewire, and the lanes meet
+                                                                  one rewire per lane                           setup after routing
+B3    The new register's spare flop drove both lanes    high      New gates are placed by the drivers and       Run 21 (lanes met; the
+      over about 190 um of unbuffered wire, and gates             loads they join, never by a flop still to     register file's cones still
+      were placed near that flop                                  be placed; a spare BUFx4 goes on any new      miss by 398 ps)
+                                                                  connection over 40 um
+B4    The patch was six times the size planned in       high      Whole-net replacement before pin rewires,     Run 21: lanes and responses
+      section 7.1, and moved between seeds                        ranked by the points that it mends; the       in 2 gates and 6 rewires;
+                                                                  changed points no longer move with the seed   the register file's 70
+                                                                                                                gates are open
+B5    Edits made before the incremental global          medium    The edits go in between the start and the     Metal stage of run 21: 206
+      route's start were not marked, so touched nets              end of the incremental route, and the stage   nets rerouted, 0 router
+      kept no wire, and the stage could not tell                  fails on a touched net without a wire and     violations
+                                                                  on any cell added, moved or resized
+B6    The base was named by a placeholder and its       medium    The base is rebuilt from commit 3803c70 in    Run 20 and ``make base``
+      rebuild could differ with the thread count                  a tree of its own at four threads and must    (the same DEF checksum)
+                                                                  give the DEF checksum of run 18
+B7    Lane B's east clusters were legalized 1.2 um      low       None in release 1.2: the base layers are      The router's DRC of any
+      from the outer macros' pin edge                             fixed. A patch that uses those clusters is    patch, and sign-off
+                                                                  judged by the router and the sign-off DRC
+B8    A spare flop has no reset and only QN, so a       low       Section 7.1's count of a register bit         Run 21 (the new register
+      register with a reset value costs gates; the                allows for it; hold of a patch is judged by   took one flop and its reset
+      delay cell has no step that uses it                         the sign-off                                  gate)
+====  ================================================  ========  ============================================  ============================

@@ -315,3 +315,25 @@ monitor's keep-out follow the new outline. Scan chains hold 9,551 flops instead 
 shift edges instead of 1,259. The M5 supply straps are centred on the new width, so the pin spans that they leave
 free differ from release 1.0's.
 
+
+15. Changes since release 1.1
+=============================
+
+Release 1.2 keeps release 1.1's RTL, ports, pins, outline, keep-out, reserved tracks and timing budgets, and adds
+798 spare cells in 42 clusters to the base layers (Louise-AQM Specification, section 7.1). The changes that reach
+the chip are listed below (Louise-AQM Runs, runs 18 and 20).
+
+=============================  ===============================  ===============================
+Item                           Release 1.1                      Release 1.2
+=============================  ===============================  ===============================
+Placed cells                   54,770                           55,605 (798 spares, 42 ties)
+Scan flops, shift edges        9,551, 1,194                     9,635, 1,205
+clk insertion at SS, TT, FF    235.0, 171.2, 140.2 ps           222.7, 165.1, 135.3 ps
+aclk insertion at SS, TT, FF   223.5, 165.7, 134.1 ps           215.9, 158.8, 127.9 ps
+Power at TT (workload)         84.8 mW                          85.1 mW
+IR drop, VDD and VSS           0.92%, 0.84%                     0.92%, 0.84%
+=============================  ===============================  ===============================
+
+The chip's clock tree must be balanced again against the new insertion delays. Each scan chain holds about ten
+more flops, the spare flops, which shift like any other and hold 0 in functional mode. The abstract, the pins and
+the supply straps are those of release 1.1.

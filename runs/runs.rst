@@ -39,4 +39,5 @@ Run    Commit    Stage reached       Cells        WNS ps    TNS ps    Hold ps   
 18     a7d9a49   sign-off            58,669       +37.2     0         +4.6 FF   14 edges  0      19,021 die   18-spares-signoff.rst
 19     fae3059   mutant draws        n/a          n/a       n/a       n/a       n/a       n/a    n/a          19-mutant-draws-1.1.rst
 20     3803c70   release             58,669       +37.2     0         +4.6 FF   14 edges  0      19,021 die   20-release-1.2.rst
+21     4039112   metal-only change   58,669       −397.5    −826.6    +5.2 FF   n/a       0      19,021 die   21-metal-change.rst
 =====  ========  ==================  ===========  ========  ========  ========  ========  =====  ===========  ======================
