@@ -202,7 +202,7 @@ PATCH_RUN     = $(PYTHON) scripts/eco_patch.py --base $(BASE_BUILD)/11_eco.v --b
   --new $(BUILD)/01_synth.v --slack $(BUILD)/12_slack.tsv --flow-home $(FLOW_HOME) --work $(BUILD)/patch
 
 # Setup slack of the base's endpoints orders the patch, worst first
-$(BUILD)/12_slack.tsv: $(BASE_BUILD)/11_eco.odb $(LIB)/endpoint_slack.tcl
+$(BUILD)/12_slack.tsv: $(BASE_BUILD)/11_eco.odb $(LIB)/endpoint_slack.tcl $(BUILD)/rules.tcl
 	SLACK_LAYOUT=$(BASE_BUILD)/11_eco SLACK_FILE=$@ $(PNR_RUN) $(LIB)/endpoint_slack.tcl \
 	  > $(BUILD)/12_slack.log 2>&1 || { tail -5 $(BUILD)/12_slack.log; exit 1; }
 
