@@ -24,8 +24,8 @@ flops each) and a tie cell each; the plan is in the Louise-AQM Specification, se
 the documents of release 1.2's commit). Release 1.2 is commit 3803c70: in a fresh clone of it with an empty build
 folder, `make signoff` and then `signoff run signoff/louise_aqm.toml --release` on the same build both gave
 SIGNOFF PASS with nothing pending, and the routed DEF has the same SHA-256 sum as run 18's (run 20). Release 1.1
-is commit e793121 and release 1.0 commit daac254. The change request of release 1.2.1 is under way on top of it
-(its specification, RTL, model and bench are in; its metal-only layout is not yet).
+is commit e793121 and release 1.0 commit daac254. Each of them is built by `make signoff` in a clone of its own
+commit.
 
 "Placed cells" is the sign-off's count throughout: every standard cell of the routed layout, clock and repair
 buffers, spares and their tie cells included, without fill, taps and macros. The runs table counts the layout's
@@ -72,18 +72,41 @@ Timing through the macros rests on their typical-only Liberty view with a 10% de
 planning figure of 4 mW, so those figures are estimates. ASAP7's LVS traces metal to the cells' pins without
 extracting devices. The drop is the block's own share of the chip's drop.
 
+## Release 1.2.1 (open)
+
+Release 1.2.1 is to make a change of function on release 1.2's spare cells, in metal and vias only. The change is
+in the specification, the interface, the RTL, the reference model and the testbench of this commit: a register
+`CONTROL` at 0x0034 whose bit `AVG_RESTART` (reset 1) chooses whether a request that finds its queue empty
+restarts the average, and response outputs that are 0 while `rsp_valid` is 0 after a core reset of any length
+with one reset edge. The twelve bench runs check both, coverage stays at 100% of lines (721) and branches (192),
+seven faults of the new logic are caught in CI, and `aqm_queue_state` is proved equal to release 1.1's with
+`AVG_RESTART` held at 1 (and not at 0).
+
+The metal-only flow is in place (`make base`, `make patch-list`, `make patch-proof`, `make metal`): release 1.2
+is rebuilt from its commit and checked against its DEF checksum, a generator compares it with the new synthesis
+and maps the change onto spare cells, and a stage applies the patch and reroutes the touched nets with no cell
+added, moved or resized. Its first patch (Louise-AQM Runs, run 21) is proved equal to the new RTL, and in both
+lanes it is the planned one gate and one rewire, which meet timing. Its register-file part rebuilds part of the
+read tree from about 70 spare gates and misses setup by 398 ps, so no patch list is committed, `make metal` and
+`make signoff` stop at the check of the patch list, and release 1.2.1 is not signed off.
+
 ## Closed and open
 
-Closed: the specification, interface, integration notes and review table under doc/, the reference model, the RTL
-at `NUM_PROFILES` = 8, the testbench with its twelve runs, both modes' constraints, the flow from synthesis to the
-routed ECO stage with the spare clusters on the release 1.1 outline, the hand-off views and their read-back by a
-parent (`make check-views`), the design's own faults, and sign-off.
+Closed: release 1.2 (commit 3803c70) with its spare cells, signed off from a fresh clone; the change request of
+release 1.2.1 in the specification, interface, RTL, model and testbench; the reading of the spare plan, the change
+and the metal-only method (design review, section 1.5); the mutant draws with seeds 2 and 3 (run 19).
+
+Open: release 1.2.1's metal-only layout and its sign-off (above), and with it the views, the integration notes'
+changes since release 1.2 and the sign-off DRC on release 1.2.1's layout.
 
 Open items and known weaknesses:
 
 - The placed count of 55,605 is under the bar of 62,800 but above the requirements' figure of about 50,000.
 - The sign-off DRC checks 42 of the die's 208 windows a run. Nine draws on release 1.1's layout covered 165 of them
-  (run 16); release 1.2's layout was checked on one draw.
+  (run 16). Eighteen draws on release 1.2's layout checked 199 of them with no judged marker (run 22); the nine
+  left lie over the outer macros and no seed drew them. No draw has run on a release 1.2.1 layout.
+- The patch generator maps its cones with Yosys and ABC, an open tool, where the synthesis tool was not tried.
+- The frozen layers of the sign-off configuration (M8, M9, V8) are planned, not measured on a routed patch.
 - Two mutants of other draws survive on the RTL of releases 1.1 and 1.2 (run 19): with `--seed 2` mutant 19, a lost
   reset of lane B's `history1_valid`, and with `--seed 3` mutant 11, a macro read enable held high. No port shows
   either. Mutant 26 of `--seed 2` survived until the bench's new `group_borrows` step.
@@ -93,7 +116,8 @@ Open items and known weaknesses:
 - The timing models give a parent hold at `s_axi_awready` and `s_axi_arready` optimistic at FF because open timers
   pass over their early clock-to-output table (at most 0.3 ps on the AXI outputs of release 1.1); the abstract has
   no cut layers.
-- A reset shorter than the minimum of three cycles can leave `rsp_hdrm` or `rsp_mark` at 1 with `rsp_valid` low.
+- In release 1.2 (the layout), a reset shorter than the minimum of three cycles can leave `rsp_hdrm` or `rsp_mark`
+  at 1 with `rsp_valid` low; the RTL of this commit removes that, but no layout of it is signed off.
 - The register file's one-hot reads have no unit proof of their own; the whole netlist is proved equal to the RTL
   by the sign-off, and no proof of the whole release 1.1 netlist against release 1.0's RTL was decided.
 - The locked outline goal's comment still names release 1.0's outline; the goal itself (21,836 um2) holds.
@@ -108,8 +132,11 @@ the flow.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, run by .ci/run: sign-off of the design, bench, coverage and mutants, the flow through global placement with its constraint and supply checks, equivalence of the placed netlist, early sign-off and the floorplan check |
-| `make signoff` | The whole block from its sources to GDS and views, the sign-off command on every check, then the project's own checks |
-| `make eco` | Synthesis through the routed ECO stage under build/louise_aqm |
+| `make signoff` | The block's layout and views, the sign-off command on every check, then the project's own checks; at this commit it needs the committed patch list of the metal-only change, which is missing |
+| `make eco` | Synthesis through the routed ECO stage under build/louise_aqm, all layers |
+| `make base` | Release 1.2's layout, rebuilt from commit 3803c70 under build/base and checked against its DEF checksum |
+| `make patch-list`, `make patch-proof` | The metal-only patch generated from the base and the new synthesis, and its proof against the new RTL |
+| `make metal` | The metal-only change on the base: patch applied, touched nets rerouted, GDS |
 | `make views` | GDS, LEF abstract, Liberty and SPEF per corner, SDC per mode, the scan-inserted netlist |
 | `make check-views` | The views read back by a parent: reserved tracks, keep-out, pins, supply, models against the flat block, SDC |
 | `make clock-corners` | Insertion delay and skew at every corner |
@@ -125,8 +152,8 @@ the flow.
 | tb/ | Self-checking top-level testbench, the reset check bench and the testbench notes |
 | constraints/ | SDC of the functional and shift modes |
 | flow/ | Tcl flow library (flow/lib) and the block's settings (flow/louise_aqm) |
-| scripts/ | Rule builder, the layout, scan, view and picture scripts |
-| tests/cases/ | Faults planted in the layout, the RTL and the views, and proof steps of the ingress unit |
+| scripts/ | Rule builder, the layout, scan, view and picture scripts, the metal-only patch generator |
+| tests/cases/ | Faults planted in the layout, the RTL and the views, proof steps of the ingress unit, the patch generator's refusal cases and proof |
 | tools/ | Tool commands, synthesis script, unit proofs and tool notes |
 | signoff/ | Sign-off configuration and the locked limits |
 | doc/ | Specification, interface, integration notes, design review, pictures |
