@@ -15,7 +15,9 @@ drawn 0.4 um larger than they are, so that a cluster shows.
 
 ## Release 1.2
 
-This is release 1.2 of the block: the RTL of release 1.1 (frozen at commit eebeb3e), unchanged, laid out again on
+The latest signed-off release is 1.2, commit 3803c70; this commit holds release 1.2.1's change request, whose
+layout is open (below). The picture and the figures of this section are release 1.2's. Release 1.2 is the RTL of
+release 1.1 (frozen at commit eebeb3e), unchanged, laid out again on
 release 1.1's outline, pins, keep-out, grid and reserved tracks with spare cells in the base layers, so that a
 later change of function needs new metal and vias only. 42 clusters on a 7 x 6 grid hold 798 spares (inverters
 and buffers in two drives, NAND2, NOR2, AND2, OR2, AOI21, OAI21, AOI22, XOR2, XNOR2, a delay cell and two scan
