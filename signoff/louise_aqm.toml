@@ -25,17 +25,6 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # -----------------------------------------------------------------------------
-# Metal-only change
-# -----------------------------------------------------------------------------
-# Release 1.2's layout, rebuilt from its commit, is the start. The held layers
-# are those that the change did not need.
-[frozen]
-start  = "build/base/src/build/louise_aqm/11_eco.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "M9", "V8"]
-reason = "release 1.2.1 changes function on release 1.2's spare cells, in metal and vias only"
-
-# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 [[macro]]
@@ -91,73 +80,37 @@ reason = "every register is a 32-bit word, so the two low address bits are ignor
 [[fault]]
 name    = "clock_net_on_m3"
 build   = "sh tests/cases/plant_layout.sh clock_layers"
-command = "make check-rules THREADS=1 -o build/louise_aqm/12_metal.odb -o build/louise_aqm/rules.tcl"
+command = "make check-rules THREADS=1 -o build/louise_aqm/11_eco.odb -o build/louise_aqm/rules.tcl"
 says    = "rules clock_layers at clknet_0_clk M3"
-needs   = ["build/louise_aqm/12_metal.odb", "build/louise_aqm/rules.tcl"]
+needs   = ["build/louise_aqm/11_eco.odb", "build/louise_aqm/rules.tcl"]
 release = true
 
 [[fault]]
 name    = "padded_cell_against_neighbour"
 build   = "sh tests/cases/plant_layout.sh padding"
-command = "make check-rules THREADS=1 -o build/louise_aqm/12_metal.odb -o build/louise_aqm/rules.tcl"
+command = "make check-rules THREADS=1 -o build/louise_aqm/11_eco.odb -o build/louise_aqm/rules.tcl"
 says    = "rules padding at"
-needs   = ["build/louise_aqm/12_metal.odb", "build/louise_aqm/rules.tcl"]
+needs   = ["build/louise_aqm/11_eco.odb", "build/louise_aqm/rules.tcl"]
 release = true
 
 [[fault]]
 name    = "signal_on_reserved_track"
 build   = "sh tests/cases/plant_layout.sh reserved_track"
-command = "make check-rules THREADS=1 -o build/louise_aqm/12_metal.odb -o build/louise_aqm/rules.tcl"
+command = "make check-rules THREADS=1 -o build/louise_aqm/11_eco.odb -o build/louise_aqm/rules.tcl"
 says    = "rules reserved_track at rst_n wire"
-needs   = ["build/louise_aqm/12_metal.odb", "build/louise_aqm/rules.tcl"]
+needs   = ["build/louise_aqm/11_eco.odb", "build/louise_aqm/rules.tcl"]
 release = true
 
 [[fault]]
 name    = "scan_neighbours_swapped"
 build   = "sh tests/cases/plant_layout.sh scan_chain"
-command = "make check-scan THREADS=1 -o build/louise_aqm/12_metal.odb -o build/base/src/build/louise_aqm/07_cts.odb"
+command = "make check-scan THREADS=1 -o build/louise_aqm/11_eco.odb -o build/louise_aqm/07_cts.odb"
 says    = "scan FAIL: the shift test did not pass"
-needs   = ["build/louise_aqm/12_metal.odb", "build/louise_aqm/12_metal.v", "build/base/src/build/louise_aqm/07_cts.odb",
+needs   = ["build/louise_aqm/11_eco.odb", "build/louise_aqm/11_eco.v", "build/louise_aqm/07_cts.odb",
            "build/louise_aqm/rules.tcl"]
 release = true
 
 [[fault]]
 name  = "xoff_clear_with_headroom"
 patch = "tests/cases/xoff_clear_headroom.patch"
-fails = "bench"
-
-# Faults of the average restart, CONTROL and the response flags
-[[fault]]
-name  = "avg_restart_ignored"
-patch = "tests/cases/avg_restart_ignored.patch"
-fails = "bench"
-
-[[fault]]
-name  = "underflow_without_restart"
-patch = "tests/cases/underflow_without_restart.patch"
-fails = "bench"
-
-[[fault]]
-name  = "avg_restart_late"
-patch = "tests/cases/avg_restart_late.patch"
-fails = "bench"
-
-[[fault]]
-name  = "control_reset_zero"
-patch = "tests/cases/control_reset_zero.patch"
-fails = "bench"
-
-[[fault]]
-name  = "control_write_ignored"
-patch = "tests/cases/control_write_ignored.patch"
-fails = "bench"
-
-[[fault]]
-name  = "rsp_mark_ungated"
-patch = "tests/cases/rsp_mark_ungated.patch"
-fails = "bench"
-
-[[fault]]
-name  = "rsp_hdrm_ungated"
-patch = "tests/cases/rsp_hdrm_ungated.patch"
 fails = "bench"

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 stage_settings route
 
-foreach name {VIEW_CORNER VIEW_MODE VIEW_SDC VIEW_PARTS VIEW_DIR VIEW_DB} {
+foreach name {VIEW_CORNER VIEW_MODE VIEW_SDC VIEW_PARTS VIEW_DIR} {
   if {![info exists ::env($name)]} { flow_fail "$name is not set" }
 }
 set corner $::env(VIEW_CORNER)
@@ -17,7 +17,7 @@ if {![dict exists $corner_libs $corner]} { flow_fail "no corner $corner" }
 
 # One corner a session: with several loaded, a fast view takes slow
 # clock-to-output times
-read_db $::env(VIEW_DB)
+read_db $build_dir/11_eco.odb
 foreach lib [dict get $corner_libs $corner] {
   read_liberty $lib
 }

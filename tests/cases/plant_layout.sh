@@ -6,7 +6,7 @@
 # the copy's own build folder is spoiled and never the one it was taken from.
 set -eu
 case_name=$1
-routed=build/louise_aqm/12_metal
+routed=build/louise_aqm/11_eco
 spoiled=build/louise_aqm/spoiled/$case_name
 
 # The copy holds only the built files that the faults need, so make takes the
