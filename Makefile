@@ -15,13 +15,6 @@ PYTHON      ?= python3
 PYTHON_EXE  ?= python3
 FINAL        = $(BUILD)/final
 
-# Release 1.2's layout, rebuilt from its own commit, is the base of the
-# metal-only change (see the base stage below)
-BASE_COMMIT     := 3803c70df4377d7e33bf80224e355d5da28fe70e
-BASE_DEF_SHA256 := a8ae9ab98e4c5690cabe55ca682f45dc83975a908bf86276d1f73e158608a8b9
-BASE_SRC        := build/base/src
-BASE_BUILD      := $(BASE_SRC)/build/$(DESIGN)
-
 RTL_FILES = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 CLOCK_PORTS = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(DESIGN_JSON))
 RTL_INCS  = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get("inc", [])))' $(DESIGN_JSON))
@@ -34,10 +27,10 @@ export NETLIST   := $(BUILD)/01_synth.v
 
 COMMON := $(LIB)/common.tcl $(BLOCK_DIR)/setup.tcl $(SDC)
 
-.PHONY: all synth rules floorplan scan power global_place place cts global_route route final eco base metal patch-list patch-proof \
+.PHONY: all synth rules floorplan scan power global_place place cts global_route route final eco \
         ci-flow check-floorplan check-rules check-slvt check-utilization check-clock check-scan checks \
         check-spoiled clock-corners stages views check-views check-views-spoiled signoff-layout picture versions clean FORCE
-all: metal
+all: eco
 
 synth:        $(BUILD)/01_synth.v
 rules:        $(BUILD)/rules.tcl
@@ -51,8 +44,6 @@ global_route: $(BUILD)/08_grt.odb
 route:        $(BUILD)/09_route.odb
 final:        $(BUILD)/10_final.odb
 eco:          $(BUILD)/11_eco.odb
-base:         $(BASE_BUILD)/11_eco.odb
-metal:        $(BUILD)/12_metal.odb
 
 # ----- layout merge ---------------------------------------------------------
 # The macro has no layout of its own and stays an empty cell (a black box)
@@ -169,81 +160,27 @@ $(BUILD)/11_eco.odb: $(BUILD)/11_eco.key
 	$(call layout_stage,$(LIB)/eco.tcl)
 	$(MERGE_GDS) $(BUILD)/11_eco.def $(BUILD)/11_eco.gds > $(BUILD)/11_eco.gds.log 2>&1 \
 	  || { tail -5 $(BUILD)/11_eco.gds.log; exit 1; }
+	mkdir -p $(FINAL)
+	cp $(BUILD)/11_eco.def $(FINAL)/$(DESIGN).def
+	cp $(BUILD)/11_eco.v $(FINAL)/$(DESIGN).v
+	cp $(BUILD)/11_eco.gds $(FINAL)/$(DESIGN).gds
 
 # Detailed routing alone may take the router's own thread count
 $(BUILD)/09_route.odb: $(BUILD)/09_route.key
 	$(PNR_ROUTE_RUN) $(LIB)/detail_route.tcl > $(basename $@).log 2>&1 \
 	  || { tail -20 $(basename $@).log; test ! -f $@ || mv $@ $(basename $@).failed.odb; exit 1; }
 
-# ----- base of the metal-only change ---------------------------------------
-# The base is built in a tree of its own from its commit's files. The DEF's
-# checksum is that of the layout which the release 1.2 sign-off judged.
-build/base/commit.key: FORCE
-	@mkdir -p $(@D)
-	@echo $(BASE_COMMIT) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
-
-$(BASE_BUILD)/11_eco.odb: build/base/commit.key
-	rm -rf $(BASE_SRC)
-	mkdir -p $(BASE_SRC)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SRC)
-	cd $(BASE_SRC) && env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS -u BLOCK_DIR -u BUILD_DIR \
-	  make eco THREADS=$(THREADS) > ../make.log 2>&1 || { tail -20 ../make.log; exit 1; }
-	@echo "$(BASE_DEF_SHA256)  $(BASE_BUILD)/11_eco.def" | sha256sum --check --quiet \
-	  || { echo "base: $(BASE_BUILD)/11_eco.def differs from the layout that release 1.2 signed off"; exit 1; }
-	@echo "base: release 1.2 rebuilt from $(BASE_COMMIT), DEF sha256 $(BASE_DEF_SHA256)"
-
-# ----- metal-only change ----------------------------------------------------
-# The patch list is generated from the base and the new synthesis and kept in
-# the repository; the stage refuses to run on a list that is out of date.
-PATCH_LIST   := flow/$(DESIGN)/eco_patch.tsv
-PATCH_INPUTS := $(BASE_BUILD)/11_eco.v $(BASE_BUILD)/11_eco.def $(BUILD)/01_synth.v $(BUILD)/12_slack.tsv
-PATCH_RUN     = $(PYTHON) scripts/eco_patch.py --base $(BASE_BUILD)/11_eco.v --base-def $(BASE_BUILD)/11_eco.def \
-  --new $(BUILD)/01_synth.v --slack $(BUILD)/12_slack.tsv --flow-home $(FLOW_HOME) --work $(BUILD)/patch
-
-# Setup slack of the base's endpoints orders the patch, worst first
-$(BUILD)/12_slack.tsv: $(BASE_BUILD)/11_eco.odb $(LIB)/endpoint_slack.tcl $(BUILD)/rules.tcl
-	SLACK_LAYOUT=$(BASE_BUILD)/11_eco SLACK_FILE=$@ $(PNR_RUN) $(LIB)/endpoint_slack.tcl \
-	  > $(BUILD)/12_slack.log 2>&1 || { tail -5 $(BUILD)/12_slack.log; exit 1; }
-
-$(BUILD)/12_patch.tsv: $(PATCH_INPUTS) scripts/eco_patch.py
-	@mkdir -p $(BUILD)/patch
-	$(PATCH_RUN) --patch $@ --netlist $(BUILD)/12_patch.v --proof-netlist $(BUILD)/12_patch.proof.v \
-	  > $(BUILD)/12_patch.log 2>&1 || { tail -20 $(BUILD)/12_patch.log; exit 1; }
-
-# The patched netlist proved equal to the new RTL before the layout takes it
-patch-proof: $(BUILD)/12_patch.tsv
-	bash tests/cases/eco_prove.sh $(BUILD)/12_patch.proof.v $(BUILD)/patch_proof
-
-patch-list: $(BUILD)/12_patch.tsv
-	cp $< $(PATCH_LIST)
-
-$(BUILD)/12_metal.key: FORCE | $(BASE_BUILD)/11_eco.odb $(BUILD)/12_patch.tsv
-	@cmp -s $(BUILD)/12_patch.tsv $(PATCH_LIST) \
-	  || { echo "metal: $(PATCH_LIST) differs from the patch generated now; make patch-list writes it"; exit 1; }
-	$(call content_key,build/base/commit.key $(PATCH_LIST) $(COMMON) $(LIB)/metal_eco.tcl $(LIB)/eco_apply.tcl \
-	  $(LIB)/reports.tcl $(LIB)/merge_gds.py $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/power.tcl \
-	  $(BLOCK_DIR)/eco.tcl $(PNR_HOOKS))
-
-$(BUILD)/12_metal.odb: $(BUILD)/12_metal.key $(BUILD)/rules.tcl
-	ECO_BASE_ODB=$(BASE_BUILD)/11_eco.odb ECO_PATCH=$(PATCH_LIST) $(PNR_ROUTE_RUN) $(LIB)/metal_eco.tcl \
-	  > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
-	$(MERGE_GDS) $(BUILD)/12_metal.def $(BUILD)/12_metal.gds > $(BUILD)/12_metal.gds.log 2>&1 \
-	  || { tail -5 $(BUILD)/12_metal.gds.log; exit 1; }
-	mkdir -p $(FINAL)
-	cp $(BUILD)/12_metal.def $(FINAL)/$(DESIGN).def
-	cp $(BUILD)/12_metal.v $(FINAL)/$(DESIGN).v
-	cp $(BUILD)/12_metal.gds $(FINAL)/$(DESIGN).gds
-
 # ----- released layout ------------------------------------------------------
-# Views, checks and sign-off read the layout of the metal-only change
-LAYOUT := $(BUILD)/12_metal
+# Views, checks and sign-off read this layout: release 1.2's routed ECO stage
+# here, the metal-only change of release 1.2.1 from eco/eco.mk
+LAYOUT     ?= $(BUILD)/11_eco
+VIEW_BUILD ?= $(BUILD)
 
 # ----- hand-off views -------------------------------------------------------
 # Timing views are written without set_driving_cell, whose slow cell would
 # count into every arc of the model.
 VIEWS     := $(BUILD)/views
-VIEW_RUN   = VIEW_DIR=$(VIEWS) VIEW_DB=$(LAYOUT).odb $(PNR_RUN) $(LIB)/views.tcl
+VIEW_RUN   = VIEW_DIR=$(VIEWS) BUILD_DIR=$(VIEW_BUILD) $(PNR_RUN) $(LIB)/views.tcl
 views: $(LAYOUT).odb
 	@mkdir -p $(VIEWS)
 	for mode in func shift; do \
@@ -340,7 +277,7 @@ clock-corners: $(CHECK_LAYOUT).odb
 
 # The chains as ordered after the clock tree are the reference for the
 # shift test on the final netlist
-SCAN_REFERENCE ?= $(BASE_BUILD)/07_cts.odb
+SCAN_REFERENCE ?= $(BUILD)/07_cts.odb
 SCAN_DIR       ?= $(BUILD)/scan
 check-scan: $(CHECK_LAYOUT).odb $(SCAN_REFERENCE)
 	@mkdir -p $(SCAN_DIR)
@@ -416,17 +353,18 @@ equiv-final: $(LAYOUT).odb
 # ----- four-state reset check -----------------------------------------------
 # No control output may be unknown once both resets have acted
 .PHONY: check-xprop
+XCHECK_BENCH ?= tb/louise_aqm_xcheck_tb.sv
 check-xprop:
-	$(XCHECK_RUN) $(DESIGN_JSON) tb/louise_aqm_xcheck_tb.sv $(BUILD)/xcheck
+	$(XCHECK_RUN) $(DESIGN_JSON) $(XCHECK_BENCH) $(BUILD)/xcheck
 
 # ----- continuous integration -----------------------------------------------
 # Steps run in this order and stop at the first failure. Each sign-off subset
 # keeps its own folder under SIGNOFF_OUT.
 SIGNOFF        ?= signoff
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_OUT    ?= build/signoff/ci
-CI_FUNCTION    ?= lock,design,bench,mutants,coverage,faults
-CI_STEPS       := ci-function ci-flow equiv ci-early check-floorplan
+CI_FUNCTION    ?= lock,design,bench
+CI_STEPS       := ci-function ci-eco-function ci-flow equiv ci-early check-floorplan
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(THREADS) --out $(SIGNOFF_OUT)/function
@@ -447,12 +385,17 @@ ci-steps:
 	@echo $(CI_STEPS)
 
 # ----- sign-off -------------------------------------------------------------
-# The whole block from its sources to the final layout and views, the
-# sign-off command on every check, then the project's own checks
+# Release 1.2 from its sources to the final layout and views, and release
+# 1.2.1's metal-only change on that layout with its own views. Each gets the
+# sign-off command on every check, then the project's own checks.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: metal views
-	@$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
+signoff: eco views metal eco-views
+	@status=0; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory checks check-views check-xprop equiv-final || status=1; \
+	  $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory eco-checks || status=1; \
 	  exit $$status
 
 # ----- sign-off between layouts ---------------------------------------------
@@ -462,6 +405,9 @@ LAYOUT_ONLY        ?= slack,electrical
 LAYOUT_SIGNOFF_OUT ?= build/signoff-$(subst $(comma),-,$(LAYOUT_ONLY))
 signoff-layout: $(LAYOUT).odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(LAYOUT_ONLY) -j $(THREADS) --out $(LAYOUT_SIGNOFF_OUT)
+
+# ----- release 1.2.1 --------------------------------------------------------
+include eco/eco.mk
 
 versions:
 	@$(TOOL_VERSIONS)

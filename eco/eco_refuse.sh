@@ -51,6 +51,11 @@ awk '/^ *- spare_/ && !/^ *- spare_c00_/ { skip = 1 } !skip { print } /;/ { skip
 expect_refusal few_spares "no free spare .* is left" \
   generate few_spares "$new" "$out/one_cluster.def" --kinds "NOR2x1 INVx2 SDFHx1" --no-rewire
 
+# A hand-written row on a cell that is not a spare
+printf 'connect\tu_lane_a.rsp_mark$_SDFF_PP0_\tSDFHx1_ASAP7_75t_L\tD\tspare_c00_tie\n' > "$out/hand_not_spare.rows"
+expect_refusal hand_not_spare "which is not a spare cell" \
+  generate hand_not_spare "$new" "$base/11_eco.def" --hand "$out/hand_not_spare.rows"
+
 # ----- apply ----------------------------------------------------------------
 cat > "$out/apply.tcl" <<'EOF'
 read_db $::env(ECO_DB)

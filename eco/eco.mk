@@ -1,0 +1,135 @@
+# ---------------------------------------------------------------------------
+# eco.mk : release 1.2.1 as a metal-only change on release 1.2
+# ---------------------------------------------------------------------------
+# Release 1.2's sources and layout stages are left as they are. The change
+# is applied to a copy of the sources under ECO_BUILD, synthesized there, and
+# made on release 1.2's routed layout of this tree by connecting spare cells.
+
+ECO_BASE    ?= build/$(DESIGN)
+ECO_BUILD   ?= build/$(DESIGN)_eco
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_CONFIG  := signoff/$(DESIGN)_eco.toml
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_HAND    := eco/control_patch.tsv
+ECO_LIST    := eco/netlist_patch.tsv
+ECO_LAYOUT  := $(ECO_BUILD)/12_metal
+
+# Make, run again in the change's tree: its sources, build folder, layout
+# and sign-off configuration, with release 1.2's chains as scan reference
+ECO_VARS = ECO_BASE=$(ECO_BASE) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json LAYOUT=$(ECO_LAYOUT) \
+  VIEW_BUILD=$(ECO_BUILD)/view_db SCAN_REFERENCE=$(ECO_BASE)/07_cts.odb SIGNOFF_CONFIG=$(ECO_CONFIG) \
+  XCHECK_BENCH=$(ECO_SRC)/tb/louise_aqm_xcheck_tb.sv
+ECO_MAKE = $(MAKE) --no-print-directory $(ECO_VARS)
+
+.PHONY: eco-source eco-synth metal patch-list patch-proof eco-views eco-check-views eco-checks check-eco \
+        eco-refuse eco-picture ci-eco-function
+
+eco-source: $(ECO_SRC)/design.json
+eco-synth:  $(ECO_BUILD)/01_synth.v
+metal:      $(ECO_LAYOUT).odb
+
+# ----- sources --------------------------------------------------------------
+# The copy's design.json names the copy's files from the project root
+$(ECO_BUILD)/src.key: FORCE
+	$(call content_key,design.json $(sort $(wildcard rtl/* model/* tb/*)) $(ECO_PATCHES))
+
+$(ECO_SRC)/design.json: $(ECO_BUILD)/src.key
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_source.py design.json $(ECO_SRC) > $@.new && mv $@.new $@
+
+# ----- synthesis ------------------------------------------------------------
+# The same synthesis as release 1.2's, on the copy. Make run in the change's
+# tree has the Makefile's own rule for it.
+ifneq ($(BUILD),$(ECO_BUILD))
+$(ECO_BUILD)/01_synth.v: $(ECO_SRC)/design.json FORCE
+	@$(ECO_MAKE) synth
+endif
+
+# ----- patch list -----------------------------------------------------------
+# The register file's part is written by hand (ECO_HAND). The generator
+# applies it to the base, finds the points that still differ from the new
+# synthesis and writes the rest (ECO_LIST), which is kept in the repository;
+# the metal stage refuses a list that differs from the one generated now.
+PATCH_RUN = $(PYTHON) scripts/eco_patch.py --base $(ECO_BASE)/11_eco.v --base-def $(ECO_BASE)/11_eco.def \
+  --new $(ECO_BUILD)/01_synth.v --slack $(ECO_BUILD)/12_slack.tsv --flow-home $(FLOW_HOME) \
+  --work $(ECO_BUILD)/patch --hand $(ECO_HAND) --mapper "$(CONE_MAP_RUN)"
+
+# Setup slack of the base's endpoints orders the patch, worst first
+$(ECO_BUILD)/12_slack.tsv: $(ECO_BASE)/11_eco.odb $(LIB)/endpoint_slack.tcl $(ECO_BASE)/rules.tcl
+	@mkdir -p $(@D)
+	SLACK_LAYOUT=$(ECO_BASE)/11_eco SLACK_FILE=$@ RULES_TCL=$(ECO_BASE)/rules.tcl $(PNR_RUN) \
+	  $(LIB)/endpoint_slack.tcl > $(ECO_BUILD)/12_slack.log 2>&1 || { tail -5 $(ECO_BUILD)/12_slack.log; exit 1; }
+
+$(ECO_BUILD)/12_patch.tsv: $(ECO_BASE)/11_eco.odb $(ECO_BUILD)/01_synth.v $(ECO_BUILD)/12_slack.tsv \
+                           scripts/eco_patch.py $(ECO_HAND)
+	@mkdir -p $(ECO_BUILD)/patch
+	THREADS=$(THREADS) $(PATCH_RUN) --patch $@ --netlist $(ECO_BUILD)/12_patch.v \
+	  --proof-netlist $(ECO_BUILD)/12_patch.proof.v > $(ECO_BUILD)/12_patch.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/12_patch.log; exit 1; }
+
+patch-list: $(ECO_BUILD)/12_patch.tsv
+	cp $< $(ECO_LIST)
+
+# The patched netlist proved equal to the new RTL before the layout takes it
+patch-proof: $(ECO_BUILD)/12_patch.tsv
+	bash eco/eco_prove.sh $(ECO_BUILD)/12_patch.proof.v $(ECO_BUILD)/patch_proof $(ECO_BUILD)/01_synth.v \
+	  $(ECO_VARS)
+
+# The apply step and the generator must refuse a patch that needs more than
+# wires and spare cells
+eco-refuse: $(ECO_BASE)/11_eco.odb $(ECO_BUILD)/01_synth.v
+	bash eco/eco_refuse.sh $(ECO_BASE) $(ECO_BUILD)/01_synth.v $(ECO_BUILD)/refuse
+
+# ----- metal-only stage -----------------------------------------------------
+$(ECO_BUILD)/12_metal.key: FORCE | $(ECO_BASE)/11_eco.odb $(ECO_BUILD)/12_patch.tsv
+	@cmp -s $(ECO_BUILD)/12_patch.tsv $(ECO_LIST) \
+	  || { echo "metal: $(ECO_LIST) differs from the patch generated now; make patch-list writes it"; exit 1; }
+	$(call content_key,$(ECO_BASE)/11_eco.key $(ECO_HAND) $(ECO_LIST) $(COMMON) $(LIB)/metal_eco.tcl \
+	  $(LIB)/eco_apply.tcl $(LIB)/reports.tcl $(LIB)/merge_gds.py $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/clock.tcl \
+	  $(BLOCK_DIR)/power.tcl $(BLOCK_DIR)/eco.tcl $(PNR_HOOKS))
+
+# The 1.2 view script reads its layout as 11_eco.odb of its build folder, so
+# the change's views read a link of that name in a folder of their own
+$(ECO_LAYOUT).odb: $(ECO_BUILD)/12_metal.key $(ECO_BASE)/rules.tcl
+	BUILD_DIR=$(ECO_BUILD) RULES_TCL=$(ECO_BASE)/rules.tcl ECO_BASE_ODB=$(ECO_BASE)/11_eco.odb \
+	  ECO_PATCH="$(ECO_HAND) $(ECO_LIST)" $(PNR_ROUTE_RUN) $(LIB)/metal_eco.tcl \
+	  > $(ECO_LAYOUT).log 2>&1 || { tail -20 $(ECO_LAYOUT).log; exit 1; }
+	$(MERGE_GDS) $(ECO_LAYOUT).def $(ECO_LAYOUT).gds > $(ECO_LAYOUT).gds.log 2>&1 \
+	  || { tail -5 $(ECO_LAYOUT).gds.log; exit 1; }
+	mkdir -p $(ECO_BUILD)/final $(ECO_BUILD)/view_db
+	cp $(ECO_LAYOUT).def $(ECO_BUILD)/final/$(DESIGN).def
+	cp $(ECO_LAYOUT).v $(ECO_BUILD)/final/$(DESIGN).v
+	cp $(ECO_LAYOUT).gds $(ECO_BUILD)/final/$(DESIGN).gds
+	ln -sfn ../12_metal.odb $(ECO_BUILD)/view_db/11_eco.odb
+
+# ----- views and checks of release 1.2.1 ------------------------------------
+# The parent has brought the layout up to date, so the child takes it as it is
+ECO_TAKEN = -o $(ECO_LAYOUT).odb -o $(ECO_BASE)/07_cts.odb -o $(ECO_BASE)/11_eco.odb
+
+eco-views: $(ECO_LAYOUT).odb
+	@$(ECO_MAKE) views $(ECO_TAKEN)
+
+eco-check-views:
+	@$(ECO_MAKE) check-views
+
+eco-picture:
+	@$(ECO_MAKE) picture
+
+eco-checks: $(ECO_LAYOUT).odb $(ECO_BASE)/07_cts.odb
+	@status=0; \
+	  $(ECO_MAKE) checks check-views check-xprop equiv-final $(ECO_TAKEN) || status=1; \
+	  $(MAKE) --no-print-directory check-eco || status=1; \
+	  exit $$status
+
+# Spare cells used against the patch lists, and the masks that changed
+check-eco: $(ECO_LAYOUT).odb
+	$(PYTHON) scripts/check_eco.py --base $(ECO_BASE)/11_eco.def --layout $(ECO_LAYOUT).def \
+	  --patch $(ECO_HAND) --patch $(ECO_LIST)
+
+ci-eco-function: $(ECO_SRC)/design.json
+	$(SIGNOFF) run $(ECO_CONFIG) --only $(CI_ECO_FUNCTION) -j $(THREADS) --out $(SIGNOFF_OUT)/eco-function
+
+CI_ECO_FUNCTION ?= lock,design,bench,mutants,coverage,faults

@@ -1,0 +1,14 @@
+deliberate test bug: rsp_mark takes the decision stage's flag without rsp_valid
+(Louise-AQM Interface, section 3.5, rsp_mark is 0 while rsp_valid is 0 after one reset edge)
+
+--- a/build/louise_aqm_eco/src/rtl/aqm_lane.sv
++++ b/build/louise_aqm_eco/src/rtl/aqm_lane.sv
+@@ -502,7 +502,7 @@
+     end else begin
+       rsp_valid       <= loop_valid;
+       rsp_admit       <= loop_admit;
+-      rsp_mark        <= loop_valid & loop_mark;
++      rsp_mark        <= loop_mark;
+       rsp_hdrm        <= loop_valid & loop_hdrm;
+       rsp_pool        <= loop_valid ? loop_pool : 2'd0;
+       rsp_reason      <= loop_valid ? loop_reason : 3'd0;

@@ -1,0 +1,9 @@
+#!/bin/sh
+# ---------------------------------------------------------------------------
+# spoil_patch_list.sh : patch list with a row the layout lacks
+# ---------------------------------------------------------------------------
+# deliberate test bug: the first connect row of the generated list names a
+# net that its pin was never put on
+set -eu
+awk -F '\t' 'BEGIN { OFS = "\t" } $1 == "connect" && !done { $5 = $5 "_spoiled"; done = 1 } { print }' \
+  eco/netlist_patch.tsv > build/louise_aqm_eco/spoiled_patch.tsv
