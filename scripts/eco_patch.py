@@ -698,7 +698,7 @@ class Engine:
         self.add_helper_cells()
         self.held = set(options.hold)
         self.ignored = set(options.ignore_port)
-        self.base = Netlist(options.base, self.cells)
+        self.base = Netlist(options.hand_base or options.base, self.cells)
         self.new = Netlist(options.new, self.cells)
         self.places = read_def(options.base_def)
         with open(options.base_def) as channel:
@@ -842,10 +842,19 @@ class Engine:
         extra, self.added = self.new_registers(plain_new)
         flops = [master for master in self.spare_kinds if self.cells[master].sequential]
         free_flops = sorted(name for master in flops for name in self.spares[master])
-        if len(self.added) > len(free_flops):
-            raise Refused("%d new registers need spare flops, but only %d are free" % (len(self.added), len(free_flops)))
+        needed = sum(1 for name, _ in self.added if name not in options.hand_registers)
+        if needed > len(free_flops):
+            raise Refused("%d new registers need spare flops, but only %d are free" % (needed, len(free_flops)))
         self.flop_of = {}
-        for (name, _), spare in zip(self.added, free_flops):
+        self.hand_flops = set()
+        pending = []
+        for name, net in self.added:
+            if name in options.hand_registers:
+                self.flop_of[name] = options.hand_registers[name]
+                self.hand_flops.add(name)
+            else:
+                pending.append((name, net))
+        for (name, _), spare in zip(pending, free_flops):
             self.flop_of[name] = spare
         aliases = {spare: name for name, spare in self.flop_of.items()}
         self.new_model = Model(self.new, self.cells, self.held, self.ignored, extra=extra)
@@ -1957,6 +1966,20 @@ class Engine:
                                                               genlib_code(parse_expression(text))))
                     channel.write("  PIN * UNKNOWN 1 999 1 0 1 0\n")
         mapped = os.path.join(work, "eco_cone.mapped.v")
+
+        # The synthesis tool maps first. Yosys and ABC stand in only when it
+        # fails on the cone, which it does on a constant output.
+        if self.options.mapper:
+            kinds = sorted(master for master in self.spare_kinds
+                           if not self.cells[master].sequential and not master.startswith("HB"))
+            run = subprocess.run(self.options.mapper.split() + ["eco_cone", source, mapped] + kinds,
+                                 capture_output=True, text=True)
+            if run.returncode == 0:
+                self.log.append("cone of %d gates mapped by the synthesis tool" % len(gates))
+                self.read_mapped(mapped, leaf_list, root_list, leaf_net)
+                return
+            self.log.append("the synthesis tool failed on the cone (%s), Yosys and ABC mapped it"
+                            % (run.stderr.strip().splitlines() or ["no message"])[-1])
         script = ("read_verilog %s; hierarchy -top eco_cone; proc; flatten; opt; techmap; opt -fast; "
                   "abc -genlib %s -script +strash;dc2;map,-a; opt_clean; write_verilog -noattr %s"
                   % (source, genlib, mapped))
@@ -2119,6 +2142,8 @@ class Engine:
 
         # new registers take the nearest free spare flop
         for register in list(self.flop_of):
+            if register in self.hand_flops:
+                continue
             provisional = self.flop_of[register]
             spots = []
             for name, pin, old, net in self.rewires:
@@ -2319,6 +2344,9 @@ class Engine:
                           % (project_path(self.options.base), project_path(self.options.new), self.options.seed))
             if self.options.slack:
                 channel.write("# slack from %s\n" % os.path.basename(self.options.slack))
+            if self.options.hand:
+                channel.write("# applied after the hand-written rows of %s, which this list leaves out\n"
+                              % project_path(self.options.hand))
             channel.write("# action\tinstance\tkind\tpin\tnet\n")
             for row in self.rows:
                 if row[0] == "connect":
@@ -2330,7 +2358,8 @@ class Engine:
                 else:
                     channel.write("new_net\t%s\n" % row[1])
             for register, spare in sorted(self.flop_of.items()):
-                channel.write("# register\t%s\t%s\n" % (spare, register))
+                if register not in self.hand_flops:
+                    channel.write("# register\t%s\t%s\n" % (spare, register))
             for key in sorted(self.first_changed):
                 channel.write("# changed\t%s\n" % key)
             channel.write("# points changed: %d\n" % len(self.first_changed))
@@ -2347,54 +2376,7 @@ class Engine:
         return used, rewires
 
     def write_netlist(self, path):
-        base = self.base
-        pins_of = defaultdict(dict)
-        for row in self.rows:
-            if row[0] == "connect":
-                pins_of[row[1]][row[3]] = row[4]
-            elif row[0] == "rewire":
-                pins_of[row[1]][row[2]] = row[4]
-        text = base.text
-        pieces = []
-        cursor = 0
-        declared = [row[1] for row in self.rows if row[0] == "new_net"]
-        edits = []
-        edits.append((base.last_wire, base.last_wire, "".join("\n wire %s;" % net for net in declared)))
-        for name, changes in pins_of.items():
-            instance = base.instances[name]
-            original = Netlist.__new__(Netlist)
-            edits.append((instance.start, instance.end, self.instance_text(instance, changes)))
-        for start, end, replacement in sorted(edits):
-            pieces.append(text[cursor:start])
-            pieces.append(replacement)
-            cursor = end
-        pieces.append(text[cursor:])
-        with open(path, "w") as channel:
-            channel.write("".join(pieces))
-
-    def instance_text(self, instance, changes):
-        cell = self.cells[instance.master]
-        pins = dict(instance.pins)
-        pins.update(changes)
-        grouped = {}
-        for pin, net in pins.items():
-            base_pin = pin.split("[")[0]
-            if base_pin in cell.buses:
-                grouped.setdefault(base_pin, [])
-            else:
-                grouped[pin] = net
-        parts = []
-        for pin, net in grouped.items():
-            if pin in cell.buses:
-                high, low = cell.buses[pin]
-                step = -1 if high >= low else 1
-                nets = [pins["%s[%d]" % (pin, bit)] for bit in range(high, low + step, step)]
-                parts.append(".%s({%s})" % (pin, ", ".join(net_text(self.base, net) for net in nets)))
-            else:
-                parts.append(".%s(%s)" % (pin, net_text(self.base, net) if net else ""))
-        name = instance.name
-        name = name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
-        return "%s %s (%s);" % (instance.master, name, ",\n    ".join(parts))
+        write_patched(self.base, self.cells, self.rows, path)
 
     # ----- fresh check of the patched base
     def check(self, path, seed):
@@ -2417,6 +2399,58 @@ class Engine:
         return wrong
 
 
+# ----- netlist edits --------------------------------------------------------
+def write_patched(base, cells, rows, path):
+    """The netlist with the connect, rewire and new_net rows applied."""
+    pins_of = defaultdict(dict)
+    for row in rows:
+        if row[0] == "connect":
+            pins_of[row[1]][row[3]] = row[4]
+        elif row[0] == "rewire":
+            pins_of[row[1]][row[2]] = row[4]
+    text = base.text
+    pieces = []
+    cursor = 0
+    declared = [row[1] for row in rows if row[0] == "new_net"]
+    edits = []
+    edits.append((base.last_wire, base.last_wire, "".join("\n wire %s;" % net for net in declared)))
+    for name, changes in pins_of.items():
+        instance = base.instances[name]
+        edits.append((instance.start, instance.end, instance_text(base, cells, instance, changes)))
+    for start, end, replacement in sorted(edits):
+        pieces.append(text[cursor:start])
+        pieces.append(replacement)
+        cursor = end
+    pieces.append(text[cursor:])
+    with open(path, "w") as channel:
+        channel.write("".join(pieces))
+
+
+def instance_text(base, cells, instance, changes):
+    cell = cells[instance.master]
+    pins = dict(instance.pins)
+    pins.update(changes)
+    grouped = {}
+    for pin, net in pins.items():
+        base_pin = pin.split("[")[0]
+        if base_pin in cell.buses:
+            grouped.setdefault(base_pin, [])
+        else:
+            grouped[pin] = net
+    parts = []
+    for pin, net in grouped.items():
+        if pin in cell.buses:
+            high, low = cell.buses[pin]
+            step = -1 if high >= low else 1
+            nets = [pins["%s[%d]" % (pin, bit)] for bit in range(high, low + step, step)]
+            parts.append(".%s({%s})" % (pin, ", ".join(net_text(base, net) for net in nets)))
+        else:
+            parts.append(".%s(%s)" % (pin, net_text(base, net) if net else ""))
+    name = instance.name
+    name = name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
+    return "%s %s (%s);" % (instance.master, name, ",\n    ".join(parts))
+
+
 class _Overlay(dict):
     """Writes go to the local layer, reads fall through to the base values."""
 
@@ -2432,6 +2466,28 @@ class _Overlay(dict):
 
     def __setitem__(self, key, value):
         self.local[key] = value
+
+
+def read_rows(path):
+    """Rows of a patch list, and the registers that its spare flops stand for."""
+    rows = []
+    registers = {}
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if line.startswith("# register\t") and len(fields) == 3:
+            registers[fields[2]] = fields[1]
+            continue
+        if not line.strip() or line.startswith("#"):
+            continue
+        if fields[0] == "new_net" and len(fields) == 2:
+            rows.append(("new_net", fields[1]))
+        elif fields[0] == "untie" and len(fields) == 4:
+            rows.append(tuple(fields))
+        elif fields[0] in ("connect", "rewire") and len(fields) == 5:
+            rows.append(tuple(fields))
+        else:
+            raise Refused("%s: row not understood: %s" % (path, line.strip()))
+    return rows, registers
 
 
 def project_path(path):
@@ -2480,9 +2536,34 @@ def main():
                         "against the new netlist")
     parser.add_argument("--proof-netlist", help="the patched netlist with each new register's spare flop "
                         "under the register's own name, for the equivalence tool")
+    parser.add_argument("--mapper", help="command that maps a cone onto the spare kinds: "
+                        "MAPPER TOP SOURCE NETLIST KIND..; Yosys and ABC map when it is not given or fails")
+    parser.add_argument("--hand", help="hand-written patch rows, applied to the base before the generated ones")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     options = parser.parse_args()
+
+    # Hand-written rows go onto the base first, and the generated list covers
+    # only the points that still differ after them
+    options.hand_base = None
+    options.hand_registers = {}
+    if options.hand:
+        try:
+            hand_rows, options.hand_registers = read_rows(options.hand)
+            cells = read_liberty(liberty_paths(options.flow_home))
+            base = Netlist(options.base, cells)
+            for row in hand_rows:
+                name = row[1] if row[0] != "new_net" else None
+                if name is not None and name not in base.instances:
+                    raise Refused("%s names %s, which is not in the base" % (options.hand, name))
+                if row[0] in ("connect", "untie") and not name.startswith("spare_"):
+                    raise Refused("%s connects %s, which is not a spare cell" % (options.hand, name))
+            os.makedirs(options.work, exist_ok=True)
+            options.hand_base = os.path.join(options.work, "hand_base.v")
+            write_patched(base, cells, hand_rows, options.hand_base)
+        except Refused as reason:
+            print("eco_patch: REFUSED %s" % reason, file=sys.stderr)
+            return 1
 
     # A rewire that only looked right on the first vectors is blocked, and the
     # patch is built again

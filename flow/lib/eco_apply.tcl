@@ -1,14 +1,14 @@
 # ---------------------------------------------------------------------------
 # eco_apply.tcl : spare-cell patch list onto the loaded block
 # ---------------------------------------------------------------------------
-# The caller loads the block, sets ECO_PATCH, and afterwards destroys the
-# wires of eco_touched_nets and routes them again.
+# The caller loads the block, sets ECO_PATCH to one or more patch lists,
+# applied in that order, and afterwards destroys the wires of
+# eco_touched_nets and routes them again.
 
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
   error "eco: no block is loaded"
 }
-set patch_file $::env(ECO_PATCH)
 
 # ----- names ----------------------------------------------------------------
 # The database keeps escapes in hierarchical names; the patch list has none
@@ -36,7 +36,7 @@ if {[dict size $spare_kinds] == 0} {
 
 # ----- read and check every row before any edit -----------------------------
 proc eco_refuse {line message} {
-  error "eco: REFUSED line $line: $message"
+  error "eco: REFUSED $::patch_file line $line: $message"
 }
 
 proc eco_iterm {line inst pin} {
@@ -73,61 +73,63 @@ proc eco_net {line name} {
 
 set created {}
 set edits {}
-set number 0
-set channel [open $patch_file]
-foreach text [split [read $channel] \n] {
-  incr number
-  if {[string trim $text] eq "" || [string index $text 0] eq "#"} {
-    continue
+foreach patch_file $::env(ECO_PATCH) {
+  set number 0
+  set channel [open $patch_file]
+  foreach text [split [read $channel] \n] {
+    incr number
+    if {[string trim $text] eq "" || [string index $text 0] eq "#"} {
+      continue
+    }
+    set fields [split $text \t]
+    set action [lindex $fields 0]
+    switch -- $action {
+      new_net {
+        lassign $fields - name
+        if {[dict exists $nets $name] || [lsearch -exact $created $name] >= 0} {
+          eco_refuse $number "net $name exists already"
+        }
+        lappend created $name
+        lappend edits [list new_net $name]
+      }
+      untie {
+        lassign $fields - name pin tie
+        set inst [eco_spare $number $name]
+        set iterm [eco_iterm $number $inst $pin]
+        set current [$iterm getNet]
+        if {$current eq "NULL" || [string map {\\ {}} [$current getName]] ne $tie} {
+          eco_refuse $number "$name/$pin is not on $tie"
+        }
+        lappend edits [list untie $iterm $tie]
+      }
+      connect {
+        lassign $fields - name kind pin net
+        set inst [eco_spare $number $name]
+        if {[[$inst getMaster] getName] ne $kind} {
+          eco_refuse $number "$name is a [[$inst getMaster] getName], not a $kind (no cell is resized)"
+        }
+        set iterm [eco_iterm $number $inst $pin]
+        lappend edits [list connect $iterm [eco_net $number $net]]
+      }
+      rewire {
+        lassign $fields - name pin old new
+        if {![dict exists $instances $name]} {
+          eco_refuse $number "unknown instance $name"
+        }
+        set iterm [eco_iterm $number [dict get $instances $name] $pin]
+        set current [$iterm getNet]
+        if {$current eq "NULL" || [string map {\\ {}} [$current getName]] ne $old} {
+          eco_refuse $number "$name/$pin is not on $old"
+        }
+        lappend edits [list rewire $iterm $old [eco_net $number $new]]
+      }
+      default {
+        eco_refuse $number "action $action would change a cell, not a wire"
+      }
+    }
   }
-  set fields [split $text \t]
-  set action [lindex $fields 0]
-  switch -- $action {
-    new_net {
-      lassign $fields - name
-      if {[dict exists $nets $name] || [lsearch -exact $created $name] >= 0} {
-        eco_refuse $number "net $name exists already"
-      }
-      lappend created $name
-      lappend edits [list new_net $name]
-    }
-    untie {
-      lassign $fields - name pin tie
-      set inst [eco_spare $number $name]
-      set iterm [eco_iterm $number $inst $pin]
-      set current [$iterm getNet]
-      if {$current eq "NULL" || [string map {\\ {}} [$current getName]] ne $tie} {
-        eco_refuse $number "$name/$pin is not on $tie"
-      }
-      lappend edits [list untie $iterm $tie]
-    }
-    connect {
-      lassign $fields - name kind pin net
-      set inst [eco_spare $number $name]
-      if {[[$inst getMaster] getName] ne $kind} {
-        eco_refuse $number "$name is a [[$inst getMaster] getName], not a $kind (no cell is resized)"
-      }
-      set iterm [eco_iterm $number $inst $pin]
-      lappend edits [list connect $iterm [eco_net $number $net]]
-    }
-    rewire {
-      lassign $fields - name pin old new
-      if {![dict exists $instances $name]} {
-        eco_refuse $number "unknown instance $name"
-      }
-      set iterm [eco_iterm $number [dict get $instances $name] $pin]
-      set current [$iterm getNet]
-      if {$current eq "NULL" || [string map {\\ {}} [$current getName]] ne $old} {
-        eco_refuse $number "$name/$pin is not on $old"
-      }
-      lappend edits [list rewire $iterm $old [eco_net $number $new]]
-    }
-    default {
-      eco_refuse $number "action $action would change a cell, not a wire"
-    }
-  }
+  close $channel
 }
-close $channel
 
 # ----- apply ----------------------------------------------------------------
 # Spares and their tie nets are dont_touch: lifted for the edit, then set again
