@@ -119,7 +119,8 @@ chip drives ``s_axi_aclken`` from the same divider phase that clocks its AXI mas
 A request taken at edge *t* is answered by a response that is driven after edge *t* + 5 and held for exactly one
 cycle, so every decision returns six cycles after its request. Responses leave in request order. The other response outputs are 0 in
 every cycle in which ``a_rsp_valid`` is low, also after a core reset of any length that gives at least one reset
-edge (section 3.5). A request is taken only while ``a_ready`` is high. Dequeue updates are taken under the same rule, independently of requests.
+edge (section 3.5; new in release 1.2.1, whose earlier releases keep the rule only after a reset of the minimum
+length). A request is taken only while ``a_ready`` is high. Dequeue updates are taken under the same rule, independently of requests.
 A lane takes one request and one dequeue update in every cycle.
 
 The decision for a request of queue *q*, ingress port *p*, group *pg*, color *c* and *n* cells is made in the
@@ -130,7 +131,8 @@ steps below, with the values defined in section 3.2.
    Otherwise *occ* = *raw*.
 2. The average *A* is a 32-bit value with 15 fraction bits. *A* is taken as 0 (a restart) if *raw* exceeds
    65,536, or if *raw* is 0 while ``AVG_RESTART`` is 1. With ``AVG_RESTART`` at 0 an empty queue keeps its stored
-   *A*. Its integer part is *avg* = *A* >> 15.
+   *A*. Its integer part is *avg* = *A* >> 15. ``AVG_RESTART`` is new in release 1.2.1. Earlier releases restart
+   at every empty queue, as release 1.2.1 does at the bit's reset value.
 3. The WRED events use the profile entry of the queue's profile and color (color 3 uses the red entry) and the
    lane's random value *r*:
    ``mark_event`` = (*avg* >= ``MARK_MAX``) or (*r* < ``MARK_PMAX`` and *avg* > ``MARK_MIN`` + (*r* >> ``MARK_SHIFT``)),
@@ -259,7 +261,7 @@ After a core reset the pool sizes are 0, so every XOFF threshold is 0 and every 
 is configured, and lossy ones as ``POOL``.
 
 ``rst_n`` must stay low for at least three ``clk`` cycles. A shorter pulse may be missed, or give a single reset
-edge. A single reset edge already clears every response output: from then on each response output other than
+edge. From release 1.2.1 a single reset edge already clears every response output: from then on each response output other than
 ``rsp_valid`` is 0 in every cycle in which ``rsp_valid`` is 0. The core reset leaves the AXI slave running. The AXI
 reset leaves configuration, counters and traffic as they were.
 
@@ -313,7 +315,7 @@ Address           Access  Name                    Contents
 0x0028            RW      ``XOFF_CONFIG``         [3:0] ``XOFF_ALPHA``, [5:4] ``XOFF_POOL``
 0x002C            RW      ``XOFF_HYSTERESIS``     [16:0]
 0x0030            RW      ``PORT_ALPHA``          [3:0]
-0x0034            RW      ``CONTROL``             [0] ``AVG_RESTART``, reset 1 (section 3.1, step 2)
+0x0034            RW      ``CONTROL``             [0] ``AVG_RESTART``, reset 1 (section 3.1, step 2), from 1.2.1
 0x0100 + 4k       RO      ``POOL_USAGE``\ [k]     [16:0]
 0x0110            RO      ``HDRM_POOL_USAGE``     [16:0]
 0x0200 + 4g       RO      ``INGRESS_SHARED``\ [g]  [16:0], g = 2p + pg, 0 to 63

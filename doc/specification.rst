@@ -49,13 +49,14 @@ shared usage reaches its dynamic threshold and cleared only when the usage is be
 hysteresis and the group holds no headroom, so a second pause always starts with the group's full headroom.
 
 Each queue has one average, updated on every request with the weight of the queue's profile. While
-``AVG_RESTART`` (bit 0 of the ``CONTROL`` register, reset value 1) is 1, a request that finds its queue empty
+``AVG_RESTART`` (bit 0 of the ``CONTROL`` register, new in release 1.2.1, reset value 1) is 1, a request that finds its queue empty
 restarts the average at zero before the WRED compare, so a queue that drained while idle is not judged by its last
 burst. While it is 0, a request that finds its queue empty is judged by the stored average, which it then updates
 with an occupancy of zero like any other request. A request that finds its queue below zero (an underflow, which
 only a protocol error causes) restarts the average at zero whatever ``AVG_RESTART`` holds, because its occupancy
 gives nothing to average. The bit is read by the loop stage directly, so a write takes effect from the requests
-whose loop stage follows the write's execution edge (the Louise-AQM Interface, section 5).
+whose loop stage follows the write's execution edge (the Louise-AQM Interface, section 5). Releases 1.2 and earlier
+have no ``CONTROL`` register and restart at every empty queue, as release 1.2.1 does at the reset value.
 
 The response carries the service pool and the headroom flag that the packet was charged to. The traffic manager
 keeps both with the packet and returns them with its dequeue update, so every counter is given back exactly what
@@ -200,11 +201,11 @@ sample it cleanly, which hold the second stage at 0 for two cycles and so give t
 pipeline register, every counter and the register file's handshake state. The same minimum holds in scan capture
 mode, where ``rst_n`` reaches the core reset directly.
 
-A shorter pulse may give one reset edge or none. Whatever its length, a core reset that gives at least one reset
+A shorter pulse may give one reset edge or none. From release 1.2.1, whatever its length, a core reset that gives at least one reset
 edge leaves every response output of a lane other than ``rsp_valid`` at 0 in every cycle in which ``rsp_valid`` is
 0: the response register takes the mark and headroom flags of the decision stage, which carry no reset, only
-together with a valid decision, as it already did for the pool and the reason. Release 1.1 took the two flags
-unqualified, so that after a single reset edge ``rsp_hdrm`` or ``rsp_mark`` could read 1 while ``rsp_valid`` was 0.
+together with a valid decision, as it already did for the pool and the reason. Releases 1.1 and 1.2 take the two flags
+unqualified, so that after a single reset edge ``rsp_hdrm`` or ``rsp_mark`` can read 1 while ``rsp_valid`` is 0.
 
 5.2 AXI reset
 -------------
