@@ -22,7 +22,7 @@ ECO_VARS = ECO_BASE=$(ECO_BASE) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SRC)/design
 ECO_MAKE = $(MAKE) --no-print-directory $(ECO_VARS)
 
 .PHONY: eco-source eco-synth metal patch-list patch-proof eco-views eco-check-views eco-checks check-eco \
-        eco-refuse eco-picture ci-eco-function
+        eco-refuse eco-picture ci-eco-function eco-paths
 
 eco-source: $(ECO_SRC)/design.json
 eco-synth:  $(ECO_BUILD)/01_synth.v
@@ -133,3 +133,13 @@ ci-eco-function: $(ECO_SRC)/design.json
 	$(SIGNOFF) run $(ECO_CONFIG) --only $(CI_ECO_FUNCTION) -j $(THREADS) --out $(SIGNOFF_OUT)/eco-function
 
 CI_ECO_FUNCTION ?= lock,design,bench,mutants,coverage,faults
+
+# Setup and hold through each spare that the patch uses, at SS and FF
+ECO_SPARES = $(shell cut -f1,2 $(ECO_HAND) $(ECO_LIST) | awk '$$1 == "connect" { print $$2 }' | sort -u)
+eco-paths: $(ECO_LAYOUT).odb
+	@for corner in ss ff; do \
+	  PATHS_CORNER=$$corner PATHS_LAYOUT=$(ECO_LAYOUT) PATHS_CELLS="$(ECO_SPARES)" BUILD_DIR=$(ECO_BUILD) \
+	    RULES_TCL=$(ECO_BASE)/rules.tcl $(PNR_RUN) scripts/eco_paths.tcl > $(ECO_BUILD)/paths.$$corner.log 2>&1 \
+	    || { grep 'FAIL' $(ECO_BUILD)/paths.$$corner.log; tail -3 $(ECO_BUILD)/paths.$$corner.log; exit 1; }; \
+	  grep '^paths' $(ECO_BUILD)/paths.$$corner.log | sort -k5 -g; \
+	done
