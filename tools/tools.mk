@@ -9,9 +9,6 @@ ROUTE_THREADS ?= 4
 SYNTH     := gatesyn
 SYNTH_RUN  = $(SYNTH) tools/synth.tcl
 
-# Cones of a metal-only change mapped onto the spare kinds
-CONE_MAP_RUN = tools/map_cone.sh
-
 # ----- place and route: laypnr ----------------------------------------------
 PNR       := laypnr
 PNR_RUN       = $(PNR) -threads $(THREADS) -exit
