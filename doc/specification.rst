@@ -304,6 +304,40 @@ functional mode, its D input on the tie cell, and its output loads only the next
 stays equal to the RTL in functional mode. Used, it keeps its chain position and leaf, its D input takes the new
 logic, and it is timed and counted like any register. The 84 spare flops add 0.9% to the chains' 9,551 flops.
 
+7.2 Metal-only change of release 1.2.1
+--------------------------------------
+
+Release 1.2.1 is release 1.2's layout with new metal and vias only. The sources of release 1.2 stay in the
+repository as they were, so that make builds release 1.2's layout again with the same DEF checksum, and the change
+is kept as patches of the RTL, the model and the testbench, which make applies to a copy before it synthesizes
+that copy. The patched layout is release 1.2's routed layout of the same build with two patch lists applied:
+spare cells are connected, base pins are moved onto new nets, and only the touched nets are routed again. No cell
+is added, removed, moved or resized, and the tie cells, taps, fill and the clock tree stay as they are.
+
+The change is made where its function enters the existing logic. In the register file a decode of word 0x00D is
+taken from two existing partial decodes (word address bits 13 to 4 at zero and bits 3 to 0 at 0xD), the write of
+``CONTROL`` from the existing term for an executed write with the core idle, and the new bit is joined into
+``response_data[0]`` through one OR2 behind the read tree, which is 0 at that word. The error term of the response
+register is qualified by the same decode, and the bits above bit 0 keep the old error, so a read of 0x0034 returns
+zeros there. ``CONTROL`` is held by a spare scan flop next to the write data, whose reset to 1 is a synchronous
+set through its D input, because no spare flop has a reset pin. In each lane the occupancy test that selects
+the loop stage's zero results becomes the restart term through one spare gate and one moved pin, and the two
+response flags take the existing valid-qualified nets through moved pins. The register file's part is written by
+hand, the lanes' part is generated, and spare buffers drive the new bit across the die. The patch uses the
+spares below (Louise-AQM Runs, run 23).
+
+=================  ======  ===============================================================
+Part               Spares  Kinds
+=================  ======  ===============================================================
+Register file      14      AND2 3, NAND2 2, NOR2 4, AOI21 1, OR2 1, INVx2 1, INVx4 1, SDFHx1 1
+Lanes              5       AND2 1, OR2 1, BUFx4 3
+Moved base pins    9       on 8 cells: two lane OR2 inputs, four response-flag inputs, and
+                           the response register's read term, error mask and error term
+=================  ======  ===============================================================
+
+The masks of M2 to M7 and V1 to V6 change. M1, M8, M9, V7 and V8 and every base layer stay as they are, so the
+chip re-makes twelve metal and via masks.
+
 8. Power grid
 =============
 

@@ -14,9 +14,15 @@ ECO_HAND    := eco/control_patch.tsv
 ECO_LIST    := eco/netlist_patch.tsv
 ECO_LAYOUT  := $(ECO_BUILD)/12_metal
 
+# The base must be the layout that release 1.2 signed off (runs 18 and 20)
+BASE_DEF_SHA256 := a8ae9ab98e4c5690cabe55ca682f45dc83975a908bf86276d1f73e158608a8b9
+
+include tools/eco_tools.mk
+
 # Make, run again in the change's tree: its sources, build folder, layout
 # and sign-off configuration, with release 1.2's chains as scan reference
 ECO_VARS = ECO_BASE=$(ECO_BASE) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json LAYOUT=$(ECO_LAYOUT) \
+  RULES_TCL=$(ECO_BASE)/rules.tcl \
   VIEW_BUILD=$(ECO_BUILD)/view_db SCAN_REFERENCE=$(ECO_BASE)/07_cts.odb SIGNOFF_CONFIG=$(ECO_CONFIG) \
   XCHECK_BENCH=$(ECO_SRC)/tb/louise_aqm_xcheck_tb.sv
 ECO_MAKE = $(MAKE) --no-print-directory $(ECO_VARS)
@@ -48,6 +54,14 @@ $(ECO_BUILD)/01_synth.v: $(ECO_SRC)/design.json FORCE
 	@$(ECO_MAKE) synth
 endif
 
+# ----- base -----------------------------------------------------------------
+$(ECO_BUILD)/base.checked: $(ECO_BASE)/11_eco.odb
+	@mkdir -p $(@D)
+	@echo "$(BASE_DEF_SHA256)  $(ECO_BASE)/11_eco.def" | sha256sum --check --quiet \
+	  || { echo "base: $(ECO_BASE)/11_eco.def differs from the layout that release 1.2 signed off"; exit 1; }
+	@echo "base: $(ECO_BASE)/11_eco.def is release 1.2's routed layout (sha256 $(BASE_DEF_SHA256))"
+	@touch $@
+
 # ----- patch list -----------------------------------------------------------
 # The register file's part is written by hand (ECO_HAND). The generator
 # applies it to the base, finds the points that still differ from the new
@@ -58,12 +72,12 @@ PATCH_RUN = $(PYTHON) scripts/eco_patch.py --base $(ECO_BASE)/11_eco.v --base-de
   --work $(ECO_BUILD)/patch --hand $(ECO_HAND) --mapper "$(CONE_MAP_RUN)"
 
 # Setup slack of the base's endpoints orders the patch, worst first
-$(ECO_BUILD)/12_slack.tsv: $(ECO_BASE)/11_eco.odb $(LIB)/endpoint_slack.tcl $(ECO_BASE)/rules.tcl
+$(ECO_BUILD)/12_slack.tsv: $(ECO_BUILD)/base.checked $(LIB)/endpoint_slack.tcl $(ECO_BASE)/rules.tcl
 	@mkdir -p $(@D)
 	SLACK_LAYOUT=$(ECO_BASE)/11_eco SLACK_FILE=$@ RULES_TCL=$(ECO_BASE)/rules.tcl $(PNR_RUN) \
 	  $(LIB)/endpoint_slack.tcl > $(ECO_BUILD)/12_slack.log 2>&1 || { tail -5 $(ECO_BUILD)/12_slack.log; exit 1; }
 
-$(ECO_BUILD)/12_patch.tsv: $(ECO_BASE)/11_eco.odb $(ECO_BUILD)/01_synth.v $(ECO_BUILD)/12_slack.tsv \
+$(ECO_BUILD)/12_patch.tsv: $(ECO_BUILD)/base.checked $(ECO_BUILD)/01_synth.v $(ECO_BUILD)/12_slack.tsv \
                            scripts/eco_patch.py $(ECO_HAND)
 	@mkdir -p $(ECO_BUILD)/patch
 	THREADS=$(THREADS) $(PATCH_RUN) --patch $@ --netlist $(ECO_BUILD)/12_patch.v \
@@ -84,7 +98,7 @@ eco-refuse: $(ECO_BASE)/11_eco.odb $(ECO_BUILD)/01_synth.v
 	bash eco/eco_refuse.sh $(ECO_BASE) $(ECO_BUILD)/01_synth.v $(ECO_BUILD)/refuse
 
 # ----- metal-only stage -----------------------------------------------------
-$(ECO_BUILD)/12_metal.key: FORCE | $(ECO_BASE)/11_eco.odb $(ECO_BUILD)/12_patch.tsv
+$(ECO_BUILD)/12_metal.key: FORCE | $(ECO_BUILD)/base.checked $(ECO_BUILD)/12_patch.tsv
 	@cmp -s $(ECO_BUILD)/12_patch.tsv $(ECO_LIST) \
 	  || { echo "metal: $(ECO_LIST) differs from the patch generated now; make patch-list writes it"; exit 1; }
 	$(call content_key,$(ECO_BASE)/11_eco.key $(ECO_HAND) $(ECO_LIST) $(COMMON) $(LIB)/metal_eco.tcl \

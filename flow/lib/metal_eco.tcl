@@ -108,3 +108,13 @@ puts [exec cat $build_dir/12_metal.summary.txt]
 if {$markers > 0} {
   flow_fail "$markers router violations left after the metal-only change"
 }
+
+# ----- timing ---------------------------------------------------------------
+# No cell can be resized or added later, so the stage fails on any negative
+# slack; the SDC's uncertainty already holds the sign-off's margins
+set setup_slack [worst_slack -max -scene ss]
+set hold_slack  [expr {min([worst_slack -min -scene ss], [worst_slack -min -scene ff])}]
+puts [format "metal eco: setup %.2f ps at SS, hold %.2f ps at SS and FF" $setup_slack $hold_slack]
+if {$setup_slack < 0 || $hold_slack < 0} {
+  flow_fail [format "metal-only change misses timing: setup %.2f ps, hold %.2f ps" $setup_slack $hold_slack]
+}
