@@ -388,13 +388,15 @@ ci-steps:
 # Release 1.2 from its sources to the final layout and views, and release
 # 1.2.1's metal-only change on that layout with its own views. Each gets the
 # sign-off command on every check, then the project's own checks.
+# The sign-off command may take more jobs than the layout's pinned threads.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= $(THREADS)
 .PHONY: signoff
 signoff: eco views metal eco-views
 	@status=0; \
-	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory checks check-views check-xprop equiv-final || status=1; \
-	  $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	  $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory eco-checks || status=1; \
 	  exit $$status
 

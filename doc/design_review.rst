@@ -186,3 +186,48 @@ B8    A spare flop has no reset and only QN, so a       low       Section 7.1's 
       register with a reset value costs gates; the                allows for it; hold of a patch is judged by   took one flop and its reset
       delay cell has no step that uses it                         the sign-off                                  gate)
 ====  ================================================  ========  ============================================  ============================
+
+1.6 Register-file patch and repository structure of release 1.2.1
+-----------------------------------------------------------------
+
+The register-file patch written at its endpoints, the generated lanes' part and the way the repository keeps
+release 1.2 beside the change were read by a reviewer who had no part in them. The reviewer traced the reused base
+nets with a netlist reader on the Liberty functions (16,384 random states, with ``scan_mode`` and ``rst_n`` free
+and half of them at word 0x00D), simulated the patched netlists and timed the routed patch at SS and FF. The
+findings are listed below, most severe first.
+
+====  ================================================  ========  ============================================  ============================
+ID    Failing case                                      Severity  Fix                                           Covered by
+====  ================================================  ========  ============================================  ============================
+C1    The first patch joined the new bit into           high      The bit joins through one OR2 behind the      Run 23 (+21.4 ps in the
+      ``response_data[0]`` by an AOI22 and an                     read tree, which is 0 at word 0x00D (the      flow's timing); run 24's
+      inverter behind the read tree: 84 ps of setup               proof confirms it), and the response          sign-off
+      became −0.02 ps in the flow's timing (+19.2 ps              register's error input takes the new error
+      at sign-off)                                                term's complement
+C2    The metal-only stage passed that layout, since    medium    The stage fails on negative setup at SS or    Run 24 (``metal eco: setup
+      it reported slack but never judged it                       hold at SS and FF                             21.42 ps``)
+C3    A change to tools.mk, an input of the base's      medium    The change's tool command moves to its own    Run 24: base rebuilt from
+      synthesis, rebuilt release 1.2's layout, and                make include; the stages of the change start  this checkout with run 18's
+      nothing compared the rebuilt base with the one              only from a base DEF with release 1.2's       checksum
+      that was signed off                                         SHA-256 sum
+C4    CI no longer draws mutants or measures coverage   low       None: CI measures both on the change's        README, section Building
+      on release 1.2's own RTL                                    copy, a superset of release 1.2's RTL, to     and testing
+                                                                  stay near 20 minutes; release 1.2's own
+                                                                  figures stand from its release run
+C5    The generator puts a long net's spare buffer at   low       None in release 1.2.1: the net's slew is      Run 24 (electrical and
+      the far end: the spare flop's output runs about             271 ps against the limit of 320 ps, and its   timing checks of the
+      70 um to lane B's buffer, and its load rose                 paths have at least 136 ps of setup           sign-off)
+      from 2.7 to 20.8 fF
+====  ================================================  ========  ============================================  ============================
+
+The reviewer also worked the cases below through the patch and found each sound. ``CONTROL`` resets to 1 after a
+core reset of one or two reset edges, also in capture mode, through the synchronous set of its D input. A write
+needs an executed write, an idle core, the decode and byte strobe 0, so a write while the core is busy is answered
+with SLVERR and writes nothing, and a read of 0x0034 in the cycle after a write returns the new bit. No address
+with one of word address bits 0 to 13 flipped from 0x0034 hits the decode (0x0030, 0x0038, 0x003C, 0x0134 and
+0x8034 among them), and their responses equal the base's. The least hold on a new path at FF is +63.4 ps, so no
+delay cell is needed. The used spare flop keeps its chain place, clock leaf and scan input, its next flop's scan
+input has +72.1 ps of hold, and the shift test passes on the routed netlist. The testbench's twelve runs pass on
+the routed netlists of both versions, and release 1.2's netlist fails them at the first read of ``CONTROL``.
+The reviewer ran no sign-off extraction, DRC, LVS or IR drop, which run 24 covers, and no capture-mode timing,
+which no mode of the sign-off has.

@@ -337,3 +337,28 @@ IR drop, VDD and VSS           0.92%, 0.84%                     0.92%, 0.84%
 The chip's clock tree must be balanced again against the new insertion delays. Each scan chain holds about ten
 more flops, the spare flops, which shift like any other and hold 0 in functional mode. The abstract, the pins and
 the supply straps are those of release 1.1.
+
+16. Changes since release 1.2
+=============================
+
+Release 1.2.1 is release 1.2's layout changed in metal and vias only (Louise-AQM Specification, section 7.2). It
+adds the register ``CONTROL`` at 0x0034, whose bit ``AVG_RESTART`` resets to 1 and then keeps release 1.2's
+average restart, and it keeps every response output other than ``rsp_valid`` at 0 while ``rsp_valid`` is 0 after
+a core reset of any length with one reset edge (Louise-AQM Interface, sections 3.1, 3.5 and 4.2). Ports, pins,
+outline, keep-out, reserved tracks, clock tree and port budgets are those of release 1.2. Its views are written
+by ``make eco-views`` into ``build/louise_aqm_eco/views``. The chip takes the changes below (runs 24 and 26).
+
+=============================  ===============================  ===============================
+Item                           Release 1.2                      Release 1.2.1
+=============================  ===============================  ===============================
+Registers, scan flops          9,551, 9,635 in 8 chains         9,552, the same 9,635 and order
+clk, aclk insertion at SS      222.7 ps, 215.9 ps               222.7 ps, 215.9 ps
+Power at TT (workload)         85.1 mW                          85.1 mW
+IR drop, VDD and VSS           0.92%, 0.84%                     0.92%, 0.84%
+Masks                          all                              M1 to M7 and V1 to V6 new
+=============================  ===============================  ===============================
+
+A parent must read the new netlist, Liberty, SPEF and SDC, and the new LEF. The LEF's pins, size and supply pins
+are release 1.2's; its obstructions on M3 to M7 follow the block's new wires, and the reserved M7 tracks stay free.
+The new register is a spare scan flop that kept its place in its chain, so test patterns of release 1.2 shift
+through the same chains and the same order, and the captured value of that flop now holds ``AVG_RESTART``.

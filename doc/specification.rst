@@ -335,8 +335,8 @@ Moved base pins    9       on 8 cells: two lane OR2 inputs, four response-flag i
                            the response register's read term, error mask and error term
 =================  ======  ===============================================================
 
-The masks of M2 to M7 and V1 to V6 change. M1, M8, M9, V7 and V8 and every base layer stay as they are, so the
-chip re-makes twelve metal and via masks.
+The masks of M1 to M7 and V1 to V6 change, M1 only by the landing pads of new vias on cell pins. M8, M9, V7 and V8
+and every base layer stay as they are, so the chip re-makes thirteen metal and via masks.
 
 8. Power grid
 =============

@@ -28,7 +28,7 @@ ECO_VARS = ECO_BASE=$(ECO_BASE) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SRC)/design
 ECO_MAKE = $(MAKE) --no-print-directory $(ECO_VARS)
 
 .PHONY: eco-source eco-synth metal patch-list patch-proof eco-views eco-check-views eco-checks check-eco \
-        eco-refuse eco-picture ci-eco-function eco-paths
+        eco-refuse eco-picture ci-eco-function eco-paths eco-equiv-final
 
 eco-source: $(ECO_SRC)/design.json
 eco-synth:  $(ECO_BUILD)/01_synth.v
@@ -134,9 +134,15 @@ eco-picture:
 
 eco-checks: $(ECO_LAYOUT).odb $(ECO_BASE)/07_cts.odb
 	@status=0; \
-	  $(ECO_MAKE) checks check-views check-xprop equiv-final $(ECO_TAKEN) || status=1; \
-	  $(MAKE) --no-print-directory check-eco || status=1; \
+	  $(ECO_MAKE) checks check-views check-xprop $(ECO_TAKEN) || status=1; \
+	  $(MAKE) --no-print-directory eco-equiv-final check-eco || status=1; \
 	  exit $$status
+
+# The routed netlist against the change's RTL, with the spare flops named
+# after the registers that they hold, as in the patch proof
+eco-equiv-final: $(ECO_LAYOUT).odb
+	$(PYTHON) scripts/eco_proof_names.py $(ECO_LAYOUT).v $(ECO_LAYOUT).proof.v $(ECO_HAND) $(ECO_LIST)
+	bash eco/eco_prove.sh $(ECO_LAYOUT).proof.v $(ECO_BUILD)/equiv_final $(ECO_BUILD)/01_synth.v $(ECO_VARS)
 
 # Spare cells used against the patch lists, and the masks that changed
 check-eco: $(ECO_LAYOUT).odb

@@ -38,6 +38,10 @@ strobe and data of byte 0, the core reset and the count's done flag. It takes 13
    nets rerouted          41
    router markers          0
 
+The masks line above is that of the first version of ``make check-eco``, which counted a via on its cut layer
+only. Run 24's sign-off found the new vias' landing pads on M1, so the check now counts a via on the metal below
+and above it too, and M1 changes as well (run 24).
+
 The 112 changed points that the generator still found after the hand-written rows are all in the lanes: in each
 lane the occupancy test's net takes the restart term through one spare gate and one moved pin, the response flags
 take existing valid-qualified nets through four moved pins, and three spare buffers drive the new bit and one flag

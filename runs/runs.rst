@@ -13,7 +13,7 @@ table. From run 02 on, hold is the worse of SS and FF, and timing is on estimate
 extracted wires after it. Run 03's timing is from its global route, since extraction refused the layout.
 Overflow counts gcell edges over the adjusted capacity, each with free tracks left, and DRC counts the router's
 markers. Runs 08 to 12 share one layout: run 10's figures are the flow's own, and those of runs 08, 09, 11 and 12
-the sign-off command's. Runs 15 to 17 share release 1.1's layout, and runs 18, 20 and 22 share release 1.2's. Runs 07 and 19 changed the testbench alone. Run 13 counts the synthesized netlist, and its area is that of the standard
+the sign-off command's. Runs 15 to 17 share release 1.1's layout, and runs 18, 20 and 22 share release 1.2's. Run 23's figures are the metal-only stage's own, run 24's release 1.2.1's at sign-off. Runs 07 and 19 changed the testbench alone. Run 13 counts the synthesized netlist, and its area is that of the standard
 cells. The Cells column counts the layout's instances without fill, taps and macros included.
 
 =====  ========  ==================  ===========  ========  ========  ========  ========  =====  ===========  ======================
@@ -41,4 +41,6 @@ Run    Commit    Stage reached       Cells        WNS ps    TNS ps    Hold ps   
 20     3803c70   release             58,669       +37.2     0         +4.6 FF   14 edges  0      19,021 die   20-release-1.2.rst
 21     4039112   metal-only change   58,669       −397.5    −826.6    +5.2 FF   n/a       0      19,021 die   21-metal-change.rst
 22     3803c70   DRC, 17 draws       58,669       n/a       n/a       n/a       n/a       0      19,021 die   22-drc-windows-1.2.rst
+23     55214e7   metal-only change   58,669       +21.4     0         +5.1 FF   n/a       0      19,021 die   23-metal-change-by-hand.rst
+24     0fae333   sign-off, both      58,669       +37.2     0         +3.4 FF   n/a       0      19,021 die   24-signoff-1.2.1.rst
 =====  ========  ==================  ===========  ========  ========  ========  ========  =====  ===========  ======================

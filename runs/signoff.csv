@@ -17,3 +17,21 @@ louise_aqm,setup_slack_ns,0.037199
 louise_aqm,synth_cells,50266
 louise_aqm,timed_endpoints,40267
 louise_aqm,wire_length_um,521015
+louise_aqm_eco,bench_cycles,6474
+louise_aqm_eco,bench_decisions_per_cycle,2
+louise_aqm_eco,bench_max_latency_cycles,6
+louise_aqm_eco,bench_workload_end_ns,5484.86
+louise_aqm_eco,bench_workload_start_ns,1956.86
+louise_aqm_eco,cell_area_um2,8985.39
+louise_aqm_eco,core_area_um2,19020.7
+louise_aqm_eco,die_area_um2,19020.7
+louise_aqm_eco,excepted_endpoints,4
+louise_aqm_eco,exceptions,8
+louise_aqm_eco,hold_slack_ns,0.003357
+louise_aqm_eco,max_delays_ns,11.176
+louise_aqm_eco,period_ns,1.176
+louise_aqm_eco,power_mw,85.0793
+louise_aqm_eco,setup_slack_ns,0.037197
+louise_aqm_eco,synth_cells,50797
+louise_aqm_eco,timed_endpoints,40269
+louise_aqm_eco,wire_length_um,521465

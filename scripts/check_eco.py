@@ -57,9 +57,11 @@ def read_def(path):
             tokens = element.split()
             layer = tokens[0]
             last = tokens[-1]
+            # A via draws its cut and a landing pad on the metal below and above
             via = VIA_NAME.match(last)
             if via:
-                shapes["V%s" % via.group(1)][(net, element)] += 1
+                for name in ("M%s" % via.group(1), "V%s" % via.group(1), "M%s" % via.group(2)):
+                    shapes[name][(net, element)] += 1
                 if element.count("(") > 1 or "RECT" in element:
                     shapes[layer][(net, element)] += 1
             else:
@@ -75,7 +77,8 @@ def read_def(path):
         for word in words:
             via = VIA_NAME.match(word)
             if via:
-                special["V%s" % via.group(1)][line.strip()] += 1
+                for name in ("M%s" % via.group(1), "V%s" % via.group(1), "M%s" % via.group(2)):
+                    special[name][line.strip()] += 1
     return masters, pins, shapes, special
 
 

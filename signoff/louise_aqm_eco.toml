@@ -35,7 +35,7 @@ sdc  = ["constraints/shift.sdc"]
 [frozen]
 start  = "build/louise_aqm/11_eco.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "M8", "M9", "V7", "V8"]
+layers = ["M8", "M9", "V7", "V8"]
 reason = "release 1.2.1 changes function on release 1.2's spare cells, in metal and vias only"
 
 [[goal]]
