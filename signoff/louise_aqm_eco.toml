@@ -147,7 +147,7 @@ fails = "bench"
 [[fault]]
 name    = "patch_row_missing_in_layout"
 build   = "sh eco/faults/spoil_patch_list.sh"
-command = "make check-eco ECO_LIST=build/louise_aqm_eco/spoiled_patch.tsv -o build/louise_aqm_eco/12_metal.odb"
+command = "make check-eco -o build/louise_aqm_eco/12_metal.odb"
 says    = "eco: FAIL"
-needs   = ["build/louise_aqm_eco/12_metal.def", "build/louise_aqm/11_eco.def"]
+needs   = ["build/louise_aqm_eco/12_metal.odb", "build/louise_aqm_eco/12_metal.def", "build/louise_aqm/11_eco.def"]
 release = true
