@@ -44,4 +44,5 @@ Run    Commit    Stage reached       Cells        WNS ps    TNS ps    Hold ps   
 23     55214e7   metal-only change   58,669       +21.4     0         +5.1 FF   n/a       0      19,021 die   23-metal-change-by-hand.rst
 24     0fae333   sign-off, both      58,669       +37.2     0         +3.4 FF   n/a       0      19,021 die   24-signoff-1.2.1.rst
 25     80cbb82   DRC, 17 draws       58,669       n/a       n/a       n/a       n/a       0      19,021 die   25-drc-windows-1.2.1.rst
+26     2e5da32   release, both       58,669       +37.2     0         +3.4 FF   n/a       0      19,021 die   26-release-1.2.1.rst
 =====  ========  ==================  ===========  ========  ========  ========  ========  =====  ===========  ======================

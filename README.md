@@ -15,9 +15,13 @@ drawn 0.4 um larger than they are, so that a cluster shows.
 
 ## Releases
 
-The latest release is 1.2.1, a metal-only change of release 1.2, signed off on its own configuration
-(signoff/louise_aqm_eco.toml) with release 1.2 on its configuration (signoff/louise_aqm.toml); the release commit
-and its run are named in the section Release 1.2.1 below. Release 1.2 is commit 3803c70, release 1.1 commit
+The latest release is 1.2.1, commit 2e5da32, a metal-only change of release 1.2. In a fresh clone of commit
+80cbb82 with an empty build folder, `make signoff` gave SIGNOFF PASS for release 1.2 (signoff/louise_aqm.toml)
+and for release 1.2.1 (signoff/louise_aqm_eco.toml) with every project check passing on both layouts, and
+`signoff run ... --release` gave SIGNOFF PASS for release 1.2 on the same build. Release 1.2.1's release run there
+failed one of its own faults, whose command could not pass on a clean copy; commit 2e5da32 mends that fault alone,
+and release 1.2.1's release run on the same build, brought to that commit, gave SIGNOFF PASS (Louise-AQM Runs, run
+26). The figures of this README are from runs 24 and 26, and this commit changes documents only. Release 1.2 is commit 3803c70, release 1.1 commit
 e793121 and release 1.0 commit daac254; each of them is built by `make signoff` in a clone of its own commit, and
 this checkout builds release 1.2's layout too.
 
@@ -72,15 +76,18 @@ while `rsp_valid` is 0 after a core reset of any length with one reset edge (Lou
 1.2's spare cells (specification, section 7.2). The register file's part is written by hand at its endpoints:
 13 spare gates and one spare flop, reusing the base's partial decodes of the word address. The lanes' part is
 generated, with cones mapped by the synthesis tool. The patched netlist is proved equal to the new RTL before the
-layout (`make patch-proof`), and no cell is added, moved or resized. `make signoff --record` (run 24) gave SIGNOFF PASS for release 1.2 and, for release 1.2.1, 29 passed checks and one
-failed: the frozen layers had listed M1, which the new vias' landing pads change. The list now holds M8, M9, V7 and
-V8, and the release run (run 26) signs off both configurations from a fresh clone.
+layout (`make patch-proof`), and no cell is added, moved or resized. `make signoff --record` (run 24) gave SIGNOFF PASS for release 1.2 and recorded release 1.2.1, whose frozen layers
+had listed M1, which the new vias' landing pads change; the list now holds M8, M9, V7 and V8. The release run (run
+26) signed off both configurations from a fresh clone (above), with the routed DEFs of run 24 (release 1.2
+a8ae9ab9…, release 1.2.1 adb5ed9e…). CI (.ci/run on a fresh clone, empty HOME) passed in 747 s on commit 80cbb82
+and in 770 s on commit 2e5da32.
 
 ## Closed and open
 
-Closed: release 1.2.1 as a metal-only change with its own sign-off configuration, the repository structure
-that keeps release 1.2 buildable beside it, the register-file patch at its endpoints (design review, section 1.6)
-and the views of both releases.
+Closed: release 1.2.1 (commit 2e5da32) as a metal-only change with its own sign-off configuration, signed off
+from a fresh clone with release 1.2 (run 26); the repository structure that keeps release 1.2 buildable beside it;
+the register-file patch at its endpoints (design review, section 1.6); the views of both releases; the sign-off
+DRC on 17 more draws of release 1.2.1's layout (run 25). Open: the items below.
 
 Open items and known weaknesses:
 
