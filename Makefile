@@ -171,8 +171,8 @@ $(BUILD)/09_route.odb: $(BUILD)/09_route.key
 	  || { tail -20 $(basename $@).log; test ! -f $@ || mv $@ $(basename $@).failed.odb; exit 1; }
 
 # ----- released layout ------------------------------------------------------
-# Views, checks and sign-off read this layout: release 1.2's routed ECO stage
-# here, the metal-only change of release 1.2.1 from eco/eco.mk
+# Views, checks and sign-off read this layout: the routed ECO stage here; a
+# metal-only change on it is made by eco/eco.mk
 LAYOUT     ?= $(BUILD)/11_eco
 VIEW_BUILD ?= $(BUILD)
 
@@ -361,10 +361,10 @@ check-xprop:
 # Steps run in this order and stop at the first failure. Each sign-off subset
 # keeps its own folder under SIGNOFF_OUT.
 SIGNOFF        ?= signoff
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN)_1ghz.toml
 SIGNOFF_OUT    ?= build/signoff/ci
-CI_FUNCTION    ?= lock,design,bench
-CI_STEPS       := ci-function ci-eco-function ci-flow equiv ci-early check-floorplan
+CI_FUNCTION    ?= lock,design,bench,mutants,coverage,faults
+CI_STEPS       := ci-function ci-flow equiv ci-early check-floorplan
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(THREADS) --out $(SIGNOFF_OUT)/function
@@ -385,19 +385,16 @@ ci-steps:
 	@echo $(CI_STEPS)
 
 # ----- sign-off -------------------------------------------------------------
-# Release 1.2 from its sources to the final layout and views, and release
-# 1.2.1's metal-only change on that layout with its own views. Each gets the
-# sign-off command on every check, then the project's own checks.
+# The release from its sources to the final layout and views, then the
+# sign-off command on every check and the project's own checks.
 # The sign-off command may take more jobs than the layout's pinned threads.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= $(THREADS)
 .PHONY: signoff
-signoff: eco views metal eco-views
+signoff: eco views
 	@status=0; \
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory checks check-views check-xprop equiv-final || status=1; \
-	  $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) --no-print-directory eco-checks || status=1; \
 	  exit $$status
 
 # ----- sign-off between layouts ---------------------------------------------
@@ -408,7 +405,7 @@ LAYOUT_SIGNOFF_OUT ?= build/signoff-$(subst $(comma),-,$(LAYOUT_ONLY))
 signoff-layout: $(LAYOUT).odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(LAYOUT_ONLY) -j $(THREADS) --out $(LAYOUT_SIGNOFF_OUT)
 
-# ----- release 1.2.1 --------------------------------------------------------
+# ----- metal-only change ----------------------------------------------------
 include eco/eco.mk
 
 versions:

@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
+      "period_ns": 1.0,
+      "target_ns": 1.0
     }
   ],
   "reset": {
@@ -49,18 +49,18 @@
     "data": [],
     "seconds": 20,
     "plusargs": [
-      "+test=workload",
-      "+test=ordering",
-      "+test=config",
-      "+test=core_reset",
-      "+test=axi",
-      "+test=resets +random_start +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=resets +random_start +together +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=fields",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3 +random_start +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=scan_capture"
+      "+test=workload +period_ns=1.0",
+      "+test=ordering +period_ns=1.0",
+      "+test=config +period_ns=1.0",
+      "+test=core_reset +period_ns=1.0",
+      "+test=axi +period_ns=1.0",
+      "+test=resets +random_start +verilator+rand+reset+2 +verilator+seed+7 +period_ns=1.0",
+      "+test=resets +random_start +together +verilator+rand+reset+2 +verilator+seed+8 +period_ns=1.0",
+      "+test=fields +period_ns=1.0",
+      "+test=random +seed=1 +period_ns=1.0",
+      "+test=random +seed=2 +period_ns=1.0",
+      "+test=random +seed=3 +random_start +verilator+rand+reset+2 +verilator+seed+3 +period_ns=1.0",
+      "+test=scan_capture +period_ns=1.0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,7 +6,7 @@ set_cmd_units -time ps -capacitance fF
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 
 # aclk is the output of the AXI clock gate, which s_axi_aclken opens for every
 # second clk pulse, so it keeps clk's high phase: rise on clk edge 1, fall on
@@ -60,13 +60,13 @@ set lane_deq   [get_ports {a_deq_* b_deq_*}]
 set lane_rsp   [get_ports {a_rsp_* b_rsp_*}]
 set lane_ready [get_ports {a_ready b_ready}]
 
-set_input_delay  {*}$outside -max 470 $lane_req
+set_input_delay  {*}$outside -max 400 $lane_req
 set_input_delay  {*}$outside -min   0 $lane_req
-set_input_delay  {*}$outside -max 590 $lane_deq
+set_input_delay  {*}$outside -max 502 $lane_deq
 set_input_delay  {*}$outside -min   0 $lane_deq
-set_output_delay {*}$outside -max 500 $lane_rsp
+set_output_delay {*}$outside -max 425 $lane_rsp
 set_output_delay {*}$outside -min   0 $lane_rsp
-set_output_delay {*}$outside -max 500 $lane_ready
+set_output_delay {*}$outside -max 425 $lane_ready
 set_output_delay {*}$outside -min   0 $lane_ready
 
 # -----------------------------------------------------------------------------
@@ -75,7 +75,7 @@ set_output_delay {*}$outside -min   0 $lane_ready
 
 set xoff [get_ports pfc_xoff*]
 
-set_output_delay {*}$outside -max 640 $xoff
+set_output_delay {*}$outside -max 544 $xoff
 set_output_delay {*}$outside -min   0 $xoff
 
 # -----------------------------------------------------------------------------
@@ -91,11 +91,11 @@ set axi_inputs  [get_ports {s_axi_aresetn s_axi_awvalid s_axi_awaddr* s_axi_wval
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp*
                             s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
 
-set_input_delay  {*}$outside     -max 850 $axi_enable
+set_input_delay  {*}$outside     -max 723 $axi_enable
 set_input_delay  {*}$outside     -min   0 $axi_enable
-set_input_delay  {*}$outside_axi -max 850 $axi_inputs
+set_input_delay  {*}$outside_axi -max 723 $axi_inputs
 set_input_delay  {*}$outside_axi -min   0 $axi_inputs
-set_output_delay {*}$outside_axi -max 850 $axi_outputs
+set_output_delay {*}$outside_axi -max 723 $axi_outputs
 set_output_delay {*}$outside_axi -min   0 $axi_outputs
 
 # -----------------------------------------------------------------------------
@@ -107,9 +107,9 @@ set_output_delay {*}$outside_axi -min   0 $axi_outputs
 set scan_inputs  [get_ports {scan_mode scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
 
-set_input_delay  {*}$outside -max 590 $scan_inputs
+set_input_delay  {*}$outside -max 502 $scan_inputs
 set_input_delay  {*}$outside -min   0 $scan_inputs
-set_output_delay {*}$outside -max 500 $scan_outputs
+set_output_delay {*}$outside -max 425 $scan_outputs
 set_output_delay {*}$outside -min   0 $scan_outputs
 
 # -----------------------------------------------------------------------------
@@ -119,14 +119,14 @@ set_output_delay {*}$outside -min   0 $scan_outputs
 set reset        [get_ports rst_n]
 set synchronizer [get_pins {u_shared.u_rst_sync.stage_q\[0\]$_DFF_P_/D}]
 
-set_input_delay  {*}$outside -max 590 $reset
+set_input_delay  {*}$outside -max 502 $reset
 set_input_delay  {*}$outside -min   0 $reset
 
 # rst_n is asynchronous and is sampled like data by the first stage of the
 # two-stage synchronizer, its only path in this mode. Its setup check there is
 # replaced by a bound of one clk period from the outside clock edge, without
 # the tree's latency at the synchronizer.
-set_max_delay    1176 -ignore_clock_latency -from $reset -to $synchronizer
+set_max_delay    1000 -ignore_clock_latency -from $reset -to $synchronizer
 # The hold check of the asynchronous reset has no meaning at the synchronizer,
 # whose second stage resolves a sample taken while rst_n changes.
 set_false_path   -hold                      -from $reset -to $synchronizer

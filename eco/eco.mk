@@ -1,26 +1,36 @@
 # ---------------------------------------------------------------------------
-# eco.mk : release 1.2.1 as a metal-only change on release 1.2
+# eco.mk : a metal-only change on this release's routed layout
 # ---------------------------------------------------------------------------
-# Release 1.2's sources and layout stages are left as they are. The change
-# is applied to a copy of the sources under ECO_BUILD, synthesized there, and
-# made on release 1.2's routed layout of this tree by connecting spare cells.
+# This release's sources and layout stages are left as they are. A change is
+# applied to a copy of the sources under ECO_BUILD, synthesized there, and
+# made on the routed layout of this tree by connecting spare cells.
+#
+# A change lives in a folder of its own (ECO_CHANGE), which this release does
+# not hold:
+#   *.patch              the change to rtl/, model/ and tb/, applied in name order
+#   hand_patch.tsv       optional rows written by hand, applied first
+#   netlist_patch.tsv    the generated rows (make patch-list writes them)
+#   base.sha256          sha256sum line of the routed DEF that was signed off
+#   signoff.toml         the change's sign-off configuration, with [frozen]
 
 ECO_BASE    ?= build/$(DESIGN)
 ECO_BUILD   ?= build/$(DESIGN)_eco
 ECO_SRC     := $(ECO_BUILD)/src
-ECO_CONFIG  := signoff/$(DESIGN)_eco.toml
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
-ECO_HAND    := eco/control_patch.tsv
-ECO_LIST    := eco/netlist_patch.tsv
+ECO_CHANGE  ?= eco/change
+ECO_CONFIG  ?= $(ECO_CHANGE)/signoff.toml
+ECO_PATCHES ?= $(sort $(wildcard $(ECO_CHANGE)/*.patch))
+ECO_HAND    ?= $(wildcard $(ECO_CHANGE)/hand_patch.tsv)
+ECO_LIST    ?= $(ECO_CHANGE)/netlist_patch.tsv
+ECO_BASE_SUM = $(ECO_CHANGE)/base.sha256
 ECO_LAYOUT  := $(ECO_BUILD)/12_metal
 
-# The base must be the layout that release 1.2 signed off (runs 18 and 20)
-BASE_DEF_SHA256 := a8ae9ab98e4c5690cabe55ca682f45dc83975a908bf86276d1f73e158608a8b9
+# Each step of a change stops at once where no change is given
+ECO_GIVEN = @test -n "$(ECO_PATCHES)" || { echo "eco: FAIL no change: $(ECO_CHANGE) holds no *.patch"; exit 1; }
 
 include tools/eco_tools.mk
 
 # Make, run again in the change's tree: its sources, build folder, layout
-# and sign-off configuration, with release 1.2's chains as scan reference
+# and sign-off configuration, with the base's chains as scan reference
 ECO_VARS = ECO_BASE=$(ECO_BASE) BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SRC)/design.json LAYOUT=$(ECO_LAYOUT) \
   RULES_TCL=$(ECO_BASE)/rules.tcl \
   VIEW_BUILD=$(ECO_BUILD)/view_db SCAN_REFERENCE=$(ECO_BASE)/07_cts.odb SIGNOFF_CONFIG=$(ECO_CONFIG) \
@@ -40,6 +50,7 @@ $(ECO_BUILD)/src.key: FORCE
 	$(call content_key,design.json $(sort $(wildcard rtl/* model/* tb/*)) $(ECO_PATCHES))
 
 $(ECO_SRC)/design.json: $(ECO_BUILD)/src.key
+	$(ECO_GIVEN)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl model tb $(ECO_SRC)/
@@ -47,7 +58,7 @@ $(ECO_SRC)/design.json: $(ECO_BUILD)/src.key
 	$(PYTHON) scripts/eco_source.py design.json $(ECO_SRC) > $@.new && mv $@.new $@
 
 # ----- synthesis ------------------------------------------------------------
-# The same synthesis as release 1.2's, on the copy. Make run in the change's
+# The same synthesis as the base's, on the copy. Make run in the change's
 # tree has the Makefile's own rule for it.
 ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_BUILD)/01_synth.v: $(ECO_SRC)/design.json FORCE
@@ -55,21 +66,24 @@ $(ECO_BUILD)/01_synth.v: $(ECO_SRC)/design.json FORCE
 endif
 
 # ----- base -----------------------------------------------------------------
+# The base must be the routed layout that was signed off, as the change names it
 $(ECO_BUILD)/base.checked: $(ECO_BASE)/11_eco.odb
+	$(ECO_GIVEN)
+	@test -s $(ECO_BASE_SUM) || { echo "base: FAIL no $(ECO_BASE_SUM)"; exit 1; }
 	@mkdir -p $(@D)
-	@echo "$(BASE_DEF_SHA256)  $(ECO_BASE)/11_eco.def" | sha256sum --check --quiet \
-	  || { echo "base: $(ECO_BASE)/11_eco.def differs from the layout that release 1.2 signed off"; exit 1; }
-	@echo "base: $(ECO_BASE)/11_eco.def is release 1.2's routed layout (sha256 $(BASE_DEF_SHA256))"
+	@sed 's#  .*#  $(ECO_BASE)/11_eco.def#' $(ECO_BASE_SUM) | sha256sum --check --quiet \
+	  || { echo "base: $(ECO_BASE)/11_eco.def differs from the layout named in $(ECO_BASE_SUM)"; exit 1; }
+	@echo "base: $(ECO_BASE)/11_eco.def is the routed layout named in $(ECO_BASE_SUM)"
 	@touch $@
 
 # ----- patch list -----------------------------------------------------------
-# The register file's part is written by hand (ECO_HAND). The generator
-# applies it to the base, finds the points that still differ from the new
+# Rows written by hand (ECO_HAND), if any, come first. The generator
+# applies them to the base, finds the points that still differ from the new
 # synthesis and writes the rest (ECO_LIST), which is kept in the repository;
 # the metal stage refuses a list that differs from the one generated now.
 PATCH_RUN = $(PYTHON) scripts/eco_patch.py --base $(ECO_BASE)/11_eco.v --base-def $(ECO_BASE)/11_eco.def \
   --new $(ECO_BUILD)/01_synth.v --slack $(ECO_BUILD)/12_slack.tsv --flow-home $(FLOW_HOME) \
-  --work $(ECO_BUILD)/patch --hand $(ECO_HAND) --mapper "$(CONE_MAP_RUN)"
+  --work $(ECO_BUILD)/patch $(if $(ECO_HAND),--hand $(ECO_HAND)) --mapper "$(CONE_MAP_RUN)"
 
 # Setup slack of the base's endpoints orders the patch, worst first
 $(ECO_BUILD)/12_slack.tsv: $(ECO_BUILD)/base.checked $(LIB)/endpoint_slack.tcl $(ECO_BASE)/rules.tcl
@@ -93,9 +107,12 @@ patch-proof: $(ECO_BUILD)/12_patch.tsv
 	  $(ECO_VARS)
 
 # The apply step and the generator must refuse a patch that needs more than
-# wires and spare cells
-eco-refuse: $(ECO_BASE)/11_eco.odb $(ECO_BUILD)/01_synth.v
-	bash eco/eco_refuse.sh $(ECO_BASE) $(ECO_BUILD)/01_synth.v $(ECO_BUILD)/refuse
+# wires and spare cells. The cases take a small change of their own on this
+# release's layout: the bench fault that clears XOFF with headroom left.
+REFUSE_BUILD := build/$(DESIGN)_refuse
+eco-refuse: $(ECO_BASE)/11_eco.odb
+	@$(MAKE) --no-print-directory ECO_BUILD=$(REFUSE_BUILD) ECO_PATCHES=tests/cases/xoff_clear_headroom.patch eco-synth
+	bash eco/eco_refuse.sh $(ECO_BASE) $(REFUSE_BUILD)/01_synth.v $(REFUSE_BUILD)/refuse
 
 # ----- metal-only stage -----------------------------------------------------
 $(ECO_BUILD)/12_metal.key: FORCE | $(ECO_BUILD)/base.checked $(ECO_BUILD)/12_patch.tsv
@@ -105,7 +122,7 @@ $(ECO_BUILD)/12_metal.key: FORCE | $(ECO_BUILD)/base.checked $(ECO_BUILD)/12_pat
 	  $(LIB)/eco_apply.tcl $(LIB)/reports.tcl $(LIB)/merge_gds.py $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/clock.tcl \
 	  $(BLOCK_DIR)/power.tcl $(BLOCK_DIR)/eco.tcl $(PNR_HOOKS))
 
-# The 1.2 view script reads its layout as 11_eco.odb of its build folder, so
+# The view script reads its layout as 11_eco.odb of its build folder, so
 # the change's views read a link of that name in a folder of their own
 $(ECO_LAYOUT).odb: $(ECO_BUILD)/12_metal.key $(ECO_BASE)/rules.tcl
 	BUILD_DIR=$(ECO_BUILD) RULES_TCL=$(ECO_BASE)/rules.tcl ECO_BASE_ODB=$(ECO_BASE)/11_eco.odb \
@@ -119,7 +136,7 @@ $(ECO_LAYOUT).odb: $(ECO_BUILD)/12_metal.key $(ECO_BASE)/rules.tcl
 	cp $(ECO_LAYOUT).gds $(ECO_BUILD)/final/$(DESIGN).gds
 	ln -sfn ../12_metal.odb $(ECO_BUILD)/view_db/11_eco.odb
 
-# ----- views and checks of release 1.2.1 ------------------------------------
+# ----- views and checks of the change ---------------------------------------
 # The parent has brought the layout up to date, so the child takes it as it is
 ECO_TAKEN = -o $(ECO_LAYOUT).odb -o $(ECO_BASE)/07_cts.odb -o $(ECO_BASE)/11_eco.odb
 
@@ -147,7 +164,7 @@ eco-equiv-final: $(ECO_LAYOUT).odb
 # Spare cells used against the patch lists, and the masks that changed
 check-eco: $(ECO_LAYOUT).odb
 	$(PYTHON) scripts/check_eco.py --base $(ECO_BASE)/11_eco.def --layout $(ECO_LAYOUT).def \
-	  --patch $(ECO_HAND) --patch $(ECO_LIST)
+	  $(addprefix --patch ,$(ECO_HAND) $(ECO_LIST))
 
 ci-eco-function: $(ECO_SRC)/design.json
 	$(SIGNOFF) run $(ECO_CONFIG) --only $(CI_ECO_FUNCTION) -j $(THREADS) --out $(SIGNOFF_OUT)/eco-function

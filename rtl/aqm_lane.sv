@@ -45,6 +45,7 @@ module aqm_lane
   input  logic [NUM_GROUPS-1:0]                         hdrm_ok,
   input  logic                                          hpool_ok,
   input  logic [3:0]                                    port_alpha,
+  input  logic                                          avg_restart,
 
   // profile table
   output logic [3:0]                                    prof_index,
@@ -449,6 +450,7 @@ module aqm_lane
     .port_fail           (port_fail),
     .pool_fail           (pool_fail),
     .illegal             (illegal),
+    .avg_restart         (avg_restart),
     .loop_valid          (loop_valid),
     .loop_queue          (loop_queue),
     .loop_count          (loop_count),
@@ -500,8 +502,8 @@ module aqm_lane
     end else begin
       rsp_valid       <= loop_valid;
       rsp_admit       <= loop_admit;
-      rsp_mark        <= loop_mark;
-      rsp_hdrm        <= loop_hdrm;
+      rsp_mark        <= loop_valid & loop_mark;
+      rsp_hdrm        <= loop_valid & loop_hdrm;
       rsp_pool        <= loop_valid ? loop_pool : 2'd0;
       rsp_reason      <= loop_valid ? loop_reason : 3'd0;
       enq_lossless    <= loop_lossless;

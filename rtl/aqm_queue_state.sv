@@ -39,6 +39,9 @@ module aqm_queue_state
   input  logic        pool_fail,
   input  logic        illegal,
 
+  // configuration, read by the loop stage
+  input  logic        avg_restart,
+
   // loop register, after edge t+4
   output logic        loop_valid,
   output logic [7:0]  loop_queue,
@@ -197,7 +200,7 @@ module aqm_queue_state
   logic empty;
   logic low_greater;
   logic underflow;
-  logic occupancy_zero;
+  logic restart;
   logic queue_over_no_borrow;
   logic queue_over_borrow;
   logic queue_fail;
@@ -209,13 +212,17 @@ module aqm_queue_state
   assign underflow = borrow ? (!check_dequeue[16] | count[16] | low_greater)
                             : (count[16] & !check_dequeue[16] & low_greater);
 
-  assign occupancy_zero = empty | underflow;
+  // AVG_RESTART is taken from the register file without a copy, so a write
+  // reaches every request whose loop stage follows its execution edge.
+  // An empty queue left unrestarted takes the queue test from the compare
+  // with the check-stage sum, which gives the result of the test at zero.
+  assign restart = underflow | (empty & avg_restart);
 
   assign queue_over_no_borrow = $signed({2'b00, count}) > check_queue_sum;
   assign queue_over_borrow    = $signed({2'b01, count}) > check_queue_sum;
 
-  assign queue_fail = occupancy_zero ? check_queue_fail_at_zero
-                                     : (borrow ? queue_over_borrow : queue_over_no_borrow);
+  assign queue_fail = restart ? check_queue_fail_at_zero
+                              : (borrow ? queue_over_borrow : queue_over_no_borrow);
 
   // WRED events
   logic [16:0] average_integer;
@@ -224,12 +231,12 @@ module aqm_queue_state
 
   assign average_integer = average[AVERAGE_WIDTH-1:AVERAGE_FRACTION];
 
-  assign mark_event = occupancy_zero ? check_mark_at_zero
-                                     : ((average_integer >= check_mark_max)
-                                        | (check_mark_random & ({1'b0, average_integer} > check_mark_threshold)));
-  assign drop_event = occupancy_zero ? check_drop_at_zero
-                                     : ((average_integer >= check_drop_max)
-                                        | (check_drop_random & ({1'b0, average_integer} > check_drop_threshold)));
+  assign mark_event = restart ? check_mark_at_zero
+                              : ((average_integer >= check_mark_max)
+                                 | (check_mark_random & ({1'b0, average_integer} > check_mark_threshold)));
+  assign drop_event = restart ? check_drop_at_zero
+                              : ((average_integer >= check_drop_max)
+                                 | (check_drop_random & ({1'b0, average_integer} > check_drop_threshold)));
 
   // Decision
   logic       admit;
@@ -281,7 +288,7 @@ module aqm_queue_state
   assign occupancy_shifted = {15'd0, raw} << ~check_weight;
   assign average_low_zero  = (average[14:0] & check_low_mask) == '0;
   assign average_sum       = average + ~average_shifted + occupancy_shifted + {31'd0, average_low_zero};
-  assign average_next      = occupancy_zero ? '0 : average_sum;
+  assign average_next      = restart ? '0 : average_sum;
 
   // ==========================================================================
   // Loop register and history

@@ -28,6 +28,7 @@ module aqm_regs #(
   output logic [1:0]        xoff_pool,
   output logic [16:0]       xoff_hysteresis,
   output logic [3:0]        port_alpha,
+  output logic              avg_restart,
 
   // counters and state for read-back
   input  logic [3:0][16:0]  pool_usage,
@@ -113,6 +114,7 @@ module aqm_regs #(
   logic hit_xoff_config;
   logic hit_hysteresis;
   logic hit_port_alpha;
+  logic hit_control;
   logic hit_pool_usage;
   logic hit_hdrm_pool_usage;
   logic hit_ingress;
@@ -138,6 +140,7 @@ module aqm_regs #(
     hit_xoff_config     = word_addr == 14'h00A;
     hit_hysteresis      = word_addr == 14'h00B;
     hit_port_alpha      = word_addr == 14'h00C;
+    hit_control         = word_addr == 14'h00D;
     hit_pool_usage      = word_addr[13:2] == 12'h010;
     hit_hdrm_pool_usage = word_addr == 14'h044;
     hit_ingress         = word_addr[13:7] == 7'h01;
@@ -148,7 +151,7 @@ module aqm_regs #(
                           & ((word_addr[4:3] == 2'd3) ? (word_addr[2:0] == 3'd0) : (word_addr[2:0] < 3'd6));
 
     hit_config    = hit_pool_size | hit_hdrm_pool_size | hit_group_limit | hit_xoff_config
-                    | hit_hysteresis | hit_port_alpha;
+                    | hit_hysteresis | hit_port_alpha | hit_control;
     hit_read_only = hit_id | hit_params | hit_status | hit_pool_usage | hit_hdrm_pool_usage
                     | hit_ingress | hit_port_count | hit_xoff;
     mapped        = hit_config | hit_read_only | hit_errors | hit_queue_profile | hit_profile;
@@ -180,6 +183,8 @@ module aqm_regs #(
       write_word = {15'd0, xoff_hysteresis};
     end else if (hit_port_alpha) begin
       write_word = {28'd0, port_alpha};
+    end else if (hit_control) begin
+      write_word = {31'd0, avg_restart};
     end
     write_word = merge_bytes(write_word, issue_data, issue_strobe);
   end
@@ -193,6 +198,7 @@ module aqm_regs #(
       xoff_pool        <= '0;
       xoff_hysteresis  <= '0;
       port_alpha       <= '0;
+      avg_restart      <= 1'b1;
     end else if (write_ok) begin
       if (hit_pool_size) begin
         pool_size[word_addr[1:0]] <= write_word[16:0];
@@ -212,6 +218,9 @@ module aqm_regs #(
       end
       if (hit_port_alpha) begin
         port_alpha <= write_word[3:0];
+      end
+      if (hit_control) begin
+        avg_restart <= write_word[0];
       end
     end
   end
@@ -284,7 +293,8 @@ module aqm_regs #(
                  | ({32{hit_group_limit}} & {15'd0, hdrm_group_limit})
                  | ({32{hit_xoff_config}} & {26'd0, xoff_pool, xoff_alpha})
                  | ({32{hit_hysteresis}} & {15'd0, xoff_hysteresis})
-                 | ({32{hit_port_alpha}} & {28'd0, port_alpha});
+                 | ({32{hit_port_alpha}} & {28'd0, port_alpha})
+                 | ({32{hit_control}} & {31'd0, avg_restart});
 
     read_value = config_value
                | ({32{hit_id}} & ID_VALUE)

@@ -98,6 +98,7 @@ module louise_aqm #(
   logic [63:0]       hdrm_ok;
   logic              hpool_ok;
   logic [3:0]        port_alpha;
+  logic              avg_restart;
   logic [7:0]        qprof_addr;
   logic [3:0]        qprof_wdata;
   logic [7:0]        qprof_raddr;
@@ -196,6 +197,7 @@ module louise_aqm #(
     .hdrm_ok         (hdrm_ok),
     .hpool_ok        (hpool_ok),
     .port_alpha      (port_alpha),
+    .avg_restart     (avg_restart),
     .prof_index      (prof_index_a),
     .prof_color      (prof_color_a),
     .prof_entry      (prof_entry_a),
@@ -259,6 +261,7 @@ module louise_aqm #(
     .hdrm_ok         (hdrm_ok),
     .hpool_ok        (hpool_ok),
     .port_alpha      (port_alpha),
+    .avg_restart     (avg_restart),
     .prof_index      (prof_index_b),
     .prof_color      (prof_color_b),
     .prof_entry      (prof_entry_b),
@@ -322,6 +325,7 @@ module louise_aqm #(
     .hdrm_ok           (hdrm_ok),
     .hpool_ok          (hpool_ok),
     .port_alpha        (port_alpha),
+    .avg_restart       (avg_restart),
     .qprof_addr        (qprof_addr),
     .qprof_wdata       (qprof_wdata),
     .qprof_raddr       (qprof_raddr),

@@ -1,8 +1,11 @@
 # =============================================================================
-# louise_aqm.toml  Sign-off configuration of the flat block
+# louise_aqm_1ghz.toml  Sign-off configuration of the flat block, 1 GHz grade
 # =============================================================================
+# Release 2.0: the function of release 1.2.1 laid out for a 1,000 MHz core
+# clock. The 850 MHz grade's limits stay beside it, read by no run of this
+# release.
 
-include = "signoff/louise_aqm.limits.toml"
+include = "signoff/louise_aqm_1ghz.limits.toml"
 design  = "design.json"
 
 # -----------------------------------------------------------------------------
@@ -113,4 +116,42 @@ release = true
 [[fault]]
 name  = "xoff_clear_with_headroom"
 patch = "tests/cases/xoff_clear_headroom.patch"
+fails = "bench"
+
+# The CONTROL register and the response rule (Louise-AQM Specification,
+# sections 1.1 and 5.1)
+
+[[fault]]
+name  = "avg_restart_ignored"   # an empty queue restarts its average whatever AVG_RESTART holds
+patch = "tests/cases/avg_restart_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name  = "underflow_without_restart"   # an underflow restarts the average only while AVG_RESTART is 1
+patch = "tests/cases/underflow_without_restart.patch"
+fails = "bench"
+
+[[fault]]
+name  = "avg_restart_late"   # the loop stage reads a copy of AVG_RESTART one edge late
+patch = "tests/cases/avg_restart_late.patch"
+fails = "bench"
+
+[[fault]]
+name  = "control_reset_zero"   # AVG_RESTART resets to 0
+patch = "tests/cases/control_reset_zero.patch"
+fails = "bench"
+
+[[fault]]
+name  = "control_write_ignored"   # a write to CONTROL changes nothing
+patch = "tests/cases/control_write_ignored.patch"
+fails = "bench"
+
+[[fault]]
+name  = "rsp_mark_ungated"   # rsp_mark without rsp_valid
+patch = "tests/cases/rsp_mark_ungated.patch"
+fails = "bench"
+
+[[fault]]
+name  = "rsp_hdrm_ungated"   # rsp_hdrm without rsp_valid
+patch = "tests/cases/rsp_hdrm_ungated.patch"
 fails = "bench"
