@@ -350,6 +350,38 @@ equiv: $(EQUIV_NETLIST) $(BUILD)/01_synth.v
 equiv-final: $(LAYOUT).odb
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(LAYOUT).v EQUIV_DIR=$(BUILD)/equiv_final
 
+# ----- unit proofs ----------------------------------------------------------
+# A unit changed for release 2.0 is proved equal to release 1.2.1's unit in
+# both directions, scan held off (clock gates and load selects differ only in
+# capture mode). tests/cases/release_1.2.1 holds release 1.2.1's files,
+# copied unchanged from commit 2e5da32. The spoiled candidate loads bit 16
+# on every write to its entry and must fail.
+UNIT_GOLDEN   := tests/cases/release_1.2.1
+UNIT_MODULES  := aqm_profiles
+UNIT_DIR      ?= $(BUILD)/unit_proof
+UNIT_PROOF     = EQUIV_UNIT_MODE=replace EQUIV_UNIT_HOLD="scan_mode=0 scan_en=0" THREADS=$(THREADS) tools/equiv_unit.sh
+.PHONY: unit-proof
+unit-proof:
+	@mkdir -p $(UNIT_DIR)/spoiled
+	cp rtl/aqm_pkg.sv rtl/aqm_clock_gate.sv $(UNIT_DIR)/spoiled/
+	sed 's/if (entry_enable & group_load\[g\]) begin/if (entry_enable) begin/' rtl/aqm_profiles.sv \
+	  > $(UNIT_DIR)/spoiled/aqm_profiles.sv
+	! cmp -s rtl/aqm_profiles.sv $(UNIT_DIR)/spoiled/aqm_profiles.sv
+	@for module in $(UNIT_MODULES); do \
+	  $(UNIT_PROOF) $$module $(UNIT_GOLDEN) rtl $(UNIT_DIR)/$$module.new > $(UNIT_DIR)/$$module.new.log 2>&1 \
+	    || { tail -3 $(UNIT_DIR)/$$module.new.log; exit 1; }; \
+	  tail -1 $(UNIT_DIR)/$$module.new.log; \
+	  $(UNIT_PROOF) $$module rtl $(UNIT_GOLDEN) $(UNIT_DIR)/$$module.old > $(UNIT_DIR)/$$module.old.log 2>&1 \
+	    || { tail -3 $(UNIT_DIR)/$$module.old.log; exit 1; }; \
+	  tail -1 $(UNIT_DIR)/$$module.old.log; \
+	done
+	@if $(UNIT_PROOF) aqm_profiles $(UNIT_GOLDEN) $(UNIT_DIR)/spoiled $(UNIT_DIR)/spoiled.proof \
+	    > $(UNIT_DIR)/spoiled.log 2>&1; then \
+	  echo "unit-proof: FAIL the spoiled aqm_profiles was proved equal"; exit 1; \
+	else \
+	  echo "unit-proof: the spoiled aqm_profiles failed, as it must"; grep -m 1 'Verdict' $(UNIT_DIR)/spoiled.log; \
+	fi
+
 # ----- four-state reset check -----------------------------------------------
 # No control output may be unknown once both resets have acted
 .PHONY: check-xprop

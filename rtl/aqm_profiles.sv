@@ -107,6 +107,9 @@ module aqm_profiles #(
   };
 
   // Shift fields share byte 0 of word 5, alpha and pool share byte 1.
+
+  // The smallest group that a clock gate serves
+  localparam int MIN_GATED_FLOPS = 2;
   logic [NUM_GROUPS-1:0] group_load;
 
   always_comb begin
@@ -135,20 +138,30 @@ module aqm_profiles #(
 
       assign entry_enable = core_reset | (write_valid & (write_index == 4'(p)) & (write_color == 2'(c)));
 
-      // One gate per group, open in reset and for a write of its bytes
+      // A group of MIN_GATED_FLOPS or more has a gate of its own, open in
+      // reset and for a write of its bytes. A narrower group (bit 16 of a
+      // threshold) loads through a select on the free clock instead.
       for (genvar g = 0; g < NUM_GROUPS; g++) begin : gen_group
-        logic group_clk;
+        if (GROUP_WIDTH[g] >= MIN_GATED_FLOPS) begin : gen_gated
+          logic group_clk;
 
-        aqm_clock_gate u_gate (
-          .clk       (clk),
-          .enable    (entry_enable & group_load[g]),
-          .scan_mode (scan_mode),
-          .scan_en   (scan_en),
-          .gated_clk (group_clk)
-        );
+          aqm_clock_gate u_gate (
+            .clk       (clk),
+            .enable    (entry_enable & group_load[g]),
+            .scan_mode (scan_mode),
+            .scan_en   (scan_en),
+            .gated_clk (group_clk)
+          );
 
-        always_ff @(posedge group_clk) begin
-          entry_q[GROUP_LSB[g] +: GROUP_WIDTH[g]] <= write_bus[GROUP_LSB[g] +: GROUP_WIDTH[g]];
+          always_ff @(posedge group_clk) begin
+            entry_q[GROUP_LSB[g] +: GROUP_WIDTH[g]] <= write_bus[GROUP_LSB[g] +: GROUP_WIDTH[g]];
+          end
+        end else begin : gen_select
+          always_ff @(posedge clk) begin
+            if (entry_enable & group_load[g]) begin
+              entry_q[GROUP_LSB[g] +: GROUP_WIDTH[g]] <= write_bus[GROUP_LSB[g] +: GROUP_WIDTH[g]];
+            end
+          end
         end
       end
 
