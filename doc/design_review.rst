@@ -231,3 +231,47 @@ input has +72.1 ps of hold, and the shift test passes on the routed netlist. The
 the routed netlists of both versions, and release 1.2's netlist fails them at the first read of ``CONTROL``.
 The reviewer ran no sign-off extraction, DRC, LVS or IR drop, which run 24 covers, and no capture-mode timing,
 which no mode of the sign-off has.
+
+1.7 Plan of the 1 GHz grade
+---------------------------
+
+The plan of the 1 GHz grade (Louise-AQM Specification, section 14) was read with the requirements and the grade's
+request by a reviewer who had no part in it, who checked its figures against the trial's reports, ran the
+project's clock check on both trial layouts and counted the cell flavours of the second. The reviewer stopped at
+five findings, listed below, most severe first.
+
+====  ================================================  ========  ============================================  ============================
+ID    Failing case                                      Severity  Fix                                           Covered by
+====  ================================================  ========  ============================================  ============================
+D1    The plan gave the tree of step 1 only (22.7 ps    high      Section 14.5 gives both steps by the          Run 28: ``make checks`` and
+      of skew in the project's check), while step 2,              project's check, names the macros' lead as    ``make clock-corners`` at
+      the RTL that lands, gives 57.1 ps against the               part of the skew, and sets a rule: a lead     SS, TT and FF
+      limit of 80 ps, lane B's macro ``u_qs_odd``                 that takes skew above 70 ps is cut by
+      leading at 153.2 ps                                         hanging the macro on its leaf
+D2    The worst path at sign-off, ``s_axi_aclken``      high      Section 14.1 names the path, why the mean     Run 28: the worst setup
+      into the ``aclk`` gate's enable (+9.0 ps in                 insertion delay comes off it one for one,     path at SS is this one,
+      step 1), lies in no stage of the budget, and                and the remedy (a later clock on the gate),   +22.1 ps
+      no change within a stage moves it                           since the budget is locked
+D3    The decision to restructure no stage rests on     low       Section 14.1 gives the spread (up to 42 ps),  Run 27 (steps 1 and 2); no
+      one synthesis: XOFF moved by 42 ps between two              the bound, and the order and way of           further synthesis was run
+      syntheses, so another could take it to about                restructuring if a stage falls below it
+      -60 ps at placement
+D4    The flavour plan said that LVT gives the clock    low       Section 14.2 gives the roles as the flow and  Run 28: ``make checks``
+      buffers and clock gates; the flow's tree buffers            the RTL set them, counts the 563 SLVT clock   (SLVT 10.5% of 57,004
+      are SLVT and the RTL's gates RVT, and the share             buffers into the share, and the table says    cells)
+      table counted no taps, as it claimed                        what it counts
+D5    Hold at FF and IR drop at 4.7 mW rested on        low       Section 14.2 gives FF hold before the routed  Run 28: hold +12.2 ps
+      figures that hid the risk or had not run: FF                repair (+4.8 and +2.3 ps) and its buffers;    (func) and +10.0 ps (shift)
+      hold before the routed repair was +2.3 ps, and              section 14.4 the drop scaled to 4.7 mW        at FF, IR drop 1.08%,
+      no power or IR run had been made at 1 GHz                                                                 power 100.0 mW
+====  ================================================  ========  ============================================  ============================
+
+The reviewer found no difference in functional mode between the profile table's load selects and release
+1.2.1's gates, by reading both units; the proof of that is ``make unit-proof``. The reviewer ran no sign-off,
+proof or simulation.
+
+A further fault was found by the project's view check on run 28's layout, not by the reviewer: the timing models
+gave ``s_axi_arready``, ``s_axi_awready`` and ``s_axi_wready`` up to 96 ps less clock-to-output than the flat
+block at SS, because the model writer counts a generated clock from its own pin and so left out the tree up to
+the ``aclk`` gate. At 850 MHz a path from a ``clk`` register hid it (5.1 ps at most). The models are now written
+with ``clk`` alone, which the gate passes on; the view check then passed with 0.3 ps at most on the AXI outputs.

@@ -16,10 +16,12 @@ the slice wants to buffer, the block decides whether it is admitted, marked for 
 ingress ports when to pause lossless traffic with PFC XOFF.
 
 The block has two lanes, A and B, one for each egress half of the slice, and a shared part between them. Each
-lane takes one enqueue request and one dequeue update in every cycle of the 850 MHz core clock and answers each
-request six cycles later. Two lanes give 1.7 billion decisions a second, which is line rate for the slice's
-3.2 Tb/s at packets of 216 bytes and up (216 bytes plus 20 bytes of preamble and gap take 1.89 ns at 3.2 Tb/s,
-against 1.18 ns per decision and lane, or 0.59 ns for the pair).
+lane takes one enqueue request and one dequeue update in every cycle of the 1,000 MHz core clock and answers each
+request six cycles later. Two lanes give 2.0 billion decisions a second, which is line rate for the slice's
+3.2 Tb/s at packets of 180 bytes and up (180 bytes plus 20 bytes of preamble and gap take 0.50 ns at 3.2 Tb/s,
+against 1.0 ns per decision and lane, or 0.5 ns for the pair). Releases 1.0 to 1.2.1 are the 850 MHz grade of the
+same block (1.7 billion decisions a second, packets of 216 bytes and up); release 2.0 is the 1,000 MHz grade of
+release 1.2.1's function (section 14).
 
 Each lane has three units:
 
@@ -33,8 +35,9 @@ Each lane has three units:
 The shared part holds the ingress accounting (a shared-pool and a headroom counter for each of the 32 ingress
 ports and two lossless groups, four service-pool counters and the headroom-pool counter), the PFC XOFF state,
 the profile table and the configuration port. The profile table holds its entries in flops behind one clock
-gate for each entry and byte group (432 gates at eight profiles), so that a write loads only the bytes that its
-strobes select. A queue's profile index keeps as many bits as a legal index needs (three at eight profiles),
+gate for each entry and byte group of two flops or more (336 gates at eight profiles), so that a write loads only
+the bytes that its strobes select. Bit 16 of each 17-bit threshold, a group of one flop, loads through a select on
+the free clock (section 14.3). A queue's profile index keeps as many bits as a legal index needs (three at eight profiles),
 because the register file refuses an index of ``NUM_PROFILES`` or more, and reads return zeros above them. What is seen at the ports and registers is specified in the
 Louise-AQM Interface document, which this specification does not repeat.
 
@@ -70,8 +73,8 @@ The block has two functional clocks and a shift clock, listed below.
 =========  ====================================  ==========  ======  =======================================
 Clock      Source                                Period      Mode    Registers
 =========  ====================================  ==========  ======  =======================================
-``clk``    port ``clk``                          1,176 ps    func    lanes, counters, profiles, register file
-``aclk``   clock gate on ``clk``, enable         2,352 ps    func    AXI4-Lite slave
+``clk``    port ``clk``                          1,000 ps    func    lanes, counters, profiles, register file
+``aclk``   clock gate on ``clk``, enable         2,000 ps    func    AXI4-Lite slave
            ``s_axi_aclken``
 ``clk``    port ``clk``, every gate forced open  10,000 ps   shift   all, as scan chains
 =========  ====================================  ==========  ======  =======================================
@@ -227,7 +230,8 @@ ports stand in the RTL with the outputs tied low until the chains are stitched. 
 
 In capture mode (``scan_mode`` high, ``scan_en`` low) only what the three changes of section 2 imply is specified.
 A test program must not rely on the rest: what the profile table holds after a register write (every gate of the table
-is open, so every entry follows the write bus at each edge, with or without a write), and so every decision that reads the table (admission to a shared
+is open, so every gated group follows the write bus at each edge, with or without a write, while bit 16 of each
+threshold loads only on a write to its byte), and so every decision that reads the table (admission to a shared
 pool, its pool and mark, and whether a lossy drop is reported as WRED or POOL); the response fields of an AXI
 transfer and the edge at which its response is raised; and a change of mode during operation.
 
@@ -236,7 +240,8 @@ transfer and the edge at which its response is raised; and a change of mode duri
 
 The outline is a rectangle 1.3 times as wide as it is tall, sized for 52% utilization (cells and macros over the
 core area, padding not counted) at the synthesis of each release, and then fixed. Release 1.1's outline is
-157.248 x 120.96 um (19,021 um2, 51.7%), derived in the floorplan settings, and release 1.2 keeps it.
+157.248 x 120.96 um (19,021 um2, 51.7%), derived in the floorplan settings, and releases 1.2 and 2.0 keep it
+(section 14.4).
 
 Lane A's four macros stand upright at the west edge, two in the north-west corner and two in the south-west, flush
 with the die edges. Each pair stands side by side with at least 10 um between the pins of the outer macro and the
@@ -307,6 +312,11 @@ logic, and it is timed and counted like any register. The 84 spare flops add 0.9
 7.2 Metal-only change of release 1.2.1
 --------------------------------------
 
+In release 2.0 the change below is part of the RTL, the model and the testbench, and its patch lists stay in
+release 1.2.1's commit. The same flow (the patch generator, the apply and metal-only stages and their refusal
+cases) serves a next metal-only change on release 2.0's layout, taken from a folder of its own that names the
+routed DEF that it starts from by its checksum.
+
 Release 1.2.1 is release 1.2's layout with new metal and vias only. The sources of release 1.2 stay in the
 repository as they were, so that make builds release 1.2's layout again with the same DEF checksum, and the change
 is kept as patches of the RTL, the model and the testbench, which make applies to a copy before it synthesizes
@@ -343,7 +353,8 @@ and every base layer stay as they are, so the chip re-makes thirteen metal and v
 
 The grid has M1 and M2 rails under the rows, straps below M7 where the IR drop requires them, and a mesh on M8 and
 M9 that carries the supply pins. Any M7 strap avoids the reserved M7 tracks. A macro grid reaches the macros' M4
-supply pins. Static IR drop is held to 2% of the supply on each rail with 4 mW per macro. The limit is the block's
+supply pins. Static IR drop is held to 2% of the supply on each rail with 4.7 mW per macro at 1,000 MHz (4 mW at 850 MHz,
+scaled with the clock). The limit is the block's
 share of the chip's drop, which adds to it.
 
 9. Sizes and margins
@@ -410,32 +421,34 @@ the registers and are listed below.
 ===========================  ========  ========  ===============================================
 Ports                        Input     Output    Clock
 ===========================  ========  ========  ===============================================
-``a_req_*``, ``b_req_*``     470 ps              ``clk``
-``a_deq_*``, ``b_deq_*``     590 ps              ``clk``
-``a_rsp_*``, ``b_rsp_*``               500 ps    ``clk``
-``pfc_xoff``                           640 ps    ``clk``
-``s_axi_*``                  850 ps    850 ps    ``aclk`` (``s_axi_aclken`` on ``clk``)
-Other ports                  590 ps    500 ps    ``clk``
+``a_req_*``, ``b_req_*``     400 ps              ``clk``
+``a_deq_*``, ``b_deq_*``     502 ps              ``clk``
+``a_rsp_*``, ``b_rsp_*``               425 ps    ``clk``
+``pfc_xoff``                           544 ps    ``clk``
+``s_axi_*``                  723 ps    723 ps    ``aclk`` (``s_axi_aclken`` on ``clk``)
+Other ports                  502 ps    425 ps    ``clk``
 Every port, shift mode       4 ns      4 ns      ``clk`` at 10 ns
 ===========================  ========  ========  ===============================================
 
 ``rst_n`` is asynchronous in functional mode and reaches only the first stage of the reset synchronizer. There
-it is bounded to one ``clk`` period (1,176 ps) from the outside clock edge, its input budget included, and has no
+it is bounded to one ``clk`` period (1,000 ps) from the outside clock edge, its input budget included, and has no
 hold check. In shift mode ``scan_mode`` bypasses the synchronizer, so ``rst_n`` has the 4 ns budget of the other
 ports on every path except that first stage, which keeps a bound of one shift period because it loads its scan
 input in shift.
 
-The request budget leaves 706 ps less the uncertainty for the input register's setup and the wire from the pin,
+The budgets keep the 850 MHz grade's share of the period (850 MHz budgets times 1,000 / 1,176). The request
+budget leaves 600 ps less the uncertainty for the input register's setup and the wire from the pin,
 which is why every port is registered at its lane's edge. The main timing risks are loop 1 after the memory's
-218 ps read, loop 2 across the die with the keep-out between lane A and the middle, the profile table's two
-48-to-1 read multiplexers of 114 bits, and the padding around the table's flops.
+218 ps read, the WRED and threshold stage, loop 2 across the die with the keep-out between lane A and the middle,
+and the XOFF compare of 64 groups; section 14.1 gives their slack at both clocks.
 
 12. Verification
 ================
 
 The self-checking testbench compares every output of the block with the reference model after every edge, from
 the first reset on, and checks the port rules itself. Its twelve runs are listed below. The workload run
-measures the throughput and latency and gives the activity for power.
+measures the throughput and latency and gives the activity for power. Every run takes ``+period_ns=1.0``, so
+that the bench's clock, and so the workload's power, is the 1,000 MHz clock.
 
 =============================================  ===================================================================
 Run                                            Covers
@@ -479,7 +492,7 @@ script, as stated.
 ======================================  ================  ===========================================
 Target                                  Limit             Measured by
 ======================================  ================  ===========================================
-Clock                                   850 MHz           sign-off timing, both modes
+Clock                                   1,000 MHz         sign-off timing, both modes
 Setup (SS, 5% OCV, 28 ps)               slack >= 0        sign-off timing
 Hold (SS and FF, 8 ps)                  slack >= 0        sign-off timing
 Decisions per cycle, both lanes         2.0               testbench workload run
@@ -488,7 +501,125 @@ SLVT share                              at most 32%       project script
 Clock insertion delay                   350 ps, 420 ps    project script
                                         to ``aclk``
 Clock skew                              at most 80 ps     project script
-Static IR drop per rail                 at most 2%        sign-off, 4 mW per macro
+Static IR drop per rail                 at most 2%        sign-off, 4.7 mW per macro
 Manufacturability rules                 no violation      project script on the routed database
 Utilization at floorplan                52%               project script
 ======================================  ================  ===========================================
+
+14. The 1 GHz grade
+===================
+
+Release 2.0 is release 1.2.1's function at a 1,000 MHz core clock. The bench and the model fix every cycle at every
+port and register, so latency stays six cycles and no pipeline stage is added: the 176 ps that the period loses
+come from the logic within each stage, the cell flavours, the floorplan and the clock tree. The plan below is
+derived from the trial runs of the grade (Louise-AQM Runs, run 27), whose figures it quotes.
+
+14.1 Stage budget
+-----------------
+
+The stages are named by the registers that end them (``make stages``), and their slack is read after detailed
+placement at SS with scan flops, clock gates, OCV and the 28 ps uncertainty in, on estimated wires. A stage whose
+slack at 850 MHz is below 176 ps must gain the difference to meet 1,000 MHz. The first column is release 1.2.1's
+RTL placed at 850 MHz, the second the same RTL synthesized and placed at 1,000 ps, the third with the profile table
+change of section 14.3.
+
+============================  ==========  ==========  ==========  ==========
+Stage                         850 MHz     1,000 MHz   1,000 MHz   Gain
+                              (ps)        step 1      step 2      needed
+============================  ==========  ==========  ==========  ==========
+Loop 1 (queue state)          +38.8       +30.2       +30.2       137.2
+WRED and threshold            +30.2       -6.3        +23.2       145.8
+Dequeue loop                  +131.2      +78.0       +77.7       44.8
+Loop 2 (shared counters)      +46.9       +32.9       +33.2       129.1
+XOFF                          +29.5       -17.2       +25.2       146.5
+Profile read                  +274.9      +171.4      +136.8      none
+Profile index                 +147.2      +221.6      +174.3      28.8
+Profile table writes          +542.9      +323.0      +157.6      none
+Egress-port counters          +123.1      +86.4       +88.4       52.9
+Register file and AXI         +449.3      +375.0      +175.2      none
+Whole block                   +29.5       -17.2       +23.2
+============================  ==========  ==========  ==========  ==========
+
+Synthesis for the 1,000 ps target gained most of what every stage needed in the first step: the block was within
+17.2 ps of the period at placement (the bound for going on to layout is -50 ps), and the same RTL routed to
++13.3 ps at SS in the flow's view (+9.0 ps at sign-off). The two stages below zero in step 1 (XOFF and the WRED stage) came out 42 and 30 ps better in
+step 2, whose RTL differs only in the profile table: that is the spread between two syntheses of nearly the same
+RTL, not a gain of the change. So no stage is restructured:
+the gains come from mapping for the shorter period and from the flavours below. With a spread of 42 ps a later
+synthesis could take XOFF from -17.2 ps to about -60 ps at placement; a stage below -50 ps there is restructured
+before layout, XOFF first (its set and clear compares of 64 groups against one threshold, whose 13-cell ripple
+chain was the worst path at 850 MHz) and the WRED stage second, and the change is proved with the unit proof
+or left to the locked bench where registers move.
+
+The stages leave out the paths from and to ports. The worst path of step 1 at sign-off (+9.0 ps at SS) is
+``s_axi_aclken`` into the enable of the ``aclk`` clock gate. Its input budget (723 ps) counts from the mean clock
+arrival at the registers (204.6 ps there), while the gate stands near the root of the tree (83.4 ps) and needs
+65.7 ps of setup, so every picosecond of mean insertion delay comes off this path. No RTL change within a stage
+moves it. If it falls short, the gate is clocked later by a buffer on its clock input (useful skew: ``aclk``'s
+insertion delay has about 200 ps to its limit of 420 ps), since moving the gate toward the north AXI pins gains
+only the wire.
+
+14.2 Cell flavours
+------------------
+
+The flavours keep the 850 MHz grade's roles. LVT, the first flavour, gives the flops and the taps; the clock tree's
+buffers are SLVT, the fastest, for insertion delay; the clock gates are the RTL's RVT gates. Logic is mapped from
+RVT, LVT and SLVT together, so that RVT serves paths with slack and SLVT only the paths that need it, and repair
+may swap flavours within that set. Making SLVT the first flavour would put every flop in SLVT, about 17% of the
+cells before any logic, and would raise leakage and the hold work at FF for no stage that needs it. The SLVT
+clock buffers (563 in step 2) count toward the 32% limit like any cell.
+
+The shares of the cells in the routed netlist (taps, fill and the macros not counted) compare as below.
+
+=====================  ==================  ==================
+Flavour                Release 1.2.1       Release 2.0 trial
+                                           (run 27, step 2)
+=====================  ==================  ==================
+LVT                    30.7%               36.4%
+RVT                    63.4%               53.1%
+SLVT                   5.9%                10.5%
+=====================  ==================  ==================
+
+The expected SLVT share is 10 to 12% of cells, against the limit of 32%. The cost is leakage and hold: leakage at
+TT in the workload run goes from 1.14 mW (release 1.2.1) to 1.19 mW (run 28), and hold buffers from 367 to
+811 in step 2 and 1,030 in step 1. Before the routed repair FF hold was +4.8 ps in step 1 and +2.3 ps in step 2,
+below the repair's trigger of 5 ps, so at 1,000 MHz every build takes the routed repair (release 1.2 did not),
+which repairs hold to a 10 ps margin with 370 to 570 buffers.
+
+14.3 RTL changes
+----------------
+
+No stage path is changed (section 14.1). One change is made for the clock tree: a clock gate of the profile table
+serves at least two flops. Release 1.2 gave every entry and byte group a gate, and the group of bit 16 of each 17-bit
+threshold, loaded by byte strobe 2 of its word, has one flop, so 96 gates drove one flop each. Those flops now load
+through a select on the free clock under the same enable, which removes 96 gates from the tree (440 to 344 in the
+synthesized block, weight gates included) and 10.4 um2 from the profile block (run 27). Cycle behaviour in
+functional mode is unchanged: ``make unit-proof`` proves ``aqm_profiles`` equal to release 1.2.1's unit in both
+directions with scan held off, and the locked bench passes. In capture mode the 96 flops load only on a write to
+their byte, where a gate forced open loaded them at every edge; section 6 leaves that content unspecified.
+
+14.4 Outline
+------------
+
+The synthesized standard-cell area is 7,584.9 um2 at 1,000 ps (step 1) and 7,611.9 um2 in step 2, against 7,581.8 um2
+for the same RTL at 850 MHz, so cells and macros fill 51.8% of release 1.2's 157.248 x 120.96 um core, within the 52%
+rule of section 7. The outline is kept, with its region sizes, pins, macro places and keep-out, and it stays within
+the block's slot of 168.48 x 129.6 um.
+
+Static IR drop was 0.92% on VDD with 4 mW a macro in release 1.2.1; scaled to 4.7 mW it would be about 1.1%,
+against 2%, so the grid is kept. Run 28 measured 1.08%.
+
+14.5 Clock tree, hold and ports
+-------------------------------
+
+The tree keeps release 1.2's settings and rules: M5 wire values, SLVT buffers, the macros' clock pins on the register
+tree one level ahead of their leaf (their inputs need far more hold than a register's), the spare flops on the nearest
+leaf of the free clock. The project's clock check counts the macros' clock pins among the sinks, so the macros' lead
+is part of its skew: at SS, with late arrivals, step 1 gave 214.2 ps of insertion and 22.7 ps of skew and step 2
+210.3 ps and 57.1 ps, the earliest sink in step 2 being lane B's macro ``u_qs_odd`` at 153.2 ps (release 1.2.1:
+222.7 ps and 25.3 ps), against limits of 350 ps and 80 ps. How far a macro leads depends on the level above its leaf,
+which differs from build to build, so the skew is read at every corner on each layout (``make clock-corners``) and
+a lead that takes skew above 70 ps is cut by hanging the macro on its leaf. Hold is
+repaired at SS and FF with a 5 ps margin after the tree and a 10 ps margin at the routed repair; the flow's FF hold
+after routing was +12.4 ps in step 1 and +12.3 ps in step 2. The port budgets are those of section 11, the 850 MHz
+budgets scaled with the period, and the timing views for the chip are written at 1,000 ps, one corner a session.

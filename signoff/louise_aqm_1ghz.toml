@@ -40,7 +40,7 @@ model = ["model/fakeregfile_128x64.sv"]
 # The workload run's measured window, with a request and a dequeue update on
 # both lanes in every cycle
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=1.0"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
