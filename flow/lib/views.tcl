@@ -44,7 +44,16 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # ----- timing model ---------------------------------------------------------
+# The model writer counts a generated clock from its own pin, so an arc from a
+# register behind the aclk gate would leave out the tree up to the gate. The
+# model is therefore written with clk alone, which the gate passes on.
 if {"lib" in $parts} {
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+      delete_generated_clock $clock
+    }
+  }
+  set_propagated_clock [all_clocks]
   write_timing_model -library_name ${design_top}_$corner -cell_name $design_top \
     $view_dir/${design_top}_$corner.lib
 }
