@@ -17,6 +17,24 @@ louise_aqm,setup_slack_ns,0.037199
 louise_aqm,synth_cells,50266
 louise_aqm,timed_endpoints,40267
 louise_aqm,wire_length_um,521015
+louise_aqm_1ghz,bench_cycles,6474
+louise_aqm_1ghz,bench_decisions_per_cycle,2
+louise_aqm_1ghz,bench_max_latency_cycles,6
+louise_aqm_1ghz,bench_workload_end_ns,4664
+louise_aqm_1ghz,bench_workload_start_ns,1664
+louise_aqm_1ghz,cell_area_um2,9046.07
+louise_aqm_1ghz,core_area_um2,19020.7
+louise_aqm_1ghz,die_area_um2,19020.7
+louise_aqm_1ghz,excepted_endpoints,4
+louise_aqm_1ghz,exceptions,8
+louise_aqm_1ghz,hold_slack_ns,0.009961
+louise_aqm_1ghz,max_delays_ns,11
+louise_aqm_1ghz,period_ns,1
+louise_aqm_1ghz,power_mw,99.9522
+louise_aqm_1ghz,setup_slack_ns,0.022104
+louise_aqm_1ghz,synth_cells,51055
+louise_aqm_1ghz,timed_endpoints,40175
+louise_aqm_1ghz,wire_length_um,536035
 louise_aqm_eco,bench_cycles,6474
 louise_aqm_eco,bench_decisions_per_cycle,2
 louise_aqm_eco,bench_max_latency_cycles,6
