@@ -89,18 +89,18 @@ The same cause is the likely source of the hold optimism that earlier releases' 
 4. Mutant draws
 ===============
 
-The sign-off command's mutation runs on this RTL with the locked bench, each in a tree of its own
-(``signoff run ... --only mutants --seed N -j 4``), all passing the bars:
+The default draw ran inside this run; ``--seed 1``, ``--seed 2`` and ``--seed 3`` ran in a tree of their own at
+commit d71a549 (``signoff run ... --only mutants --seed N -j 4``). All pass the bars.
 
-=====  ======================  ======================  ====================================================
-Draw   All mutants             Control mutants         Survivors
-=====  ======================  ======================  ====================================================
-1      26 of 30 caught         18 of 20 caught         17, 21, 25, 29; control 90, 99
-2      28 of 30 caught         20 of 20 caught         6, 18
-3      29 of 30 caught         20 of 20 caught (one    11
-                               proved equivalent)
-=====  ======================  ======================  ====================================================
+==============  ======================  ======================  ==========================================
+Draw            All mutants             Control mutants         Survivors
+==============  ======================  ======================  ==========================================
+default         30 of 30 caught         20 of 20 caught         none
+``--seed 1``    26 of 30 caught         18 of 20 caught         17, 21, 25, 29; control 90, 99
+``--seed 2``    28 of 30 caught         20 of 20 caught         6, 18
+``--seed 3``    29 of 30 caught         20 of 20 caught (one    11
+                                        proved equivalent)
+==============  ======================  ======================  ==========================================
 
-The default draw on commit be04b0f's RTL (before the profile table change) caught 30 of 30 and 20 of 20 in CI; the
-change moved the draw. The bench is locked, so no survivor got a better test in it; each is listed in the README
-with what it changes. No directed test of the project's own was landed for them.
+``--seed 1`` is a draw of its own, not the default. The bench is locked, so no survivor got a better test in it;
+each is listed in the README with what it changes. No directed test of the project's own was landed for them.
