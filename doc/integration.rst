@@ -362,3 +362,35 @@ A parent must read the new netlist, Liberty, SPEF and SDC, and the new LEF. The 
 are release 1.2's; its obstructions on M3 to M7 follow the block's new wires, and the reserved M7 tracks stay free.
 The new register is a spare scan flop that kept its place in its chain, so test patterns of release 1.2 shift
 through the same chains and the same order, and the captured value of that flop now holds ``AVG_RESTART``.
+
+17. The 1 GHz grade (release 2.0)
+=================================
+
+Release 2.0 is release 1.2.1's function laid out again for a 1,000 MHz ``clk`` and a 2,000 ps ``aclk`` (Louise-AQM
+Specification, section 14). It is a new layout: the chip re-reads every view, which ``make views`` writes into
+``build/louise_aqm/views`` at 1,000 ps, one corner a session. The sections above give release 1.2.1's figures;
+the ones that change are below (run 28). Release 2.0 has not yet been released from a fresh clone.
+
+=============================  ===============================  ===============================
+Item                           Release 1.2.1 (850 MHz)          Release 2.0 (1,000 MHz)
+=============================  ===============================  ===============================
+Request, dequeue inputs        470 ps, 590 ps                   400 ps, 502 ps
+Response, XOFF outputs         500 ps, 640 ps                   425 ps, 544 ps
+AXI inputs and outputs         850 ps of ``aclk``               723 ps of ``aclk``
+Other inputs, outputs          590 ps, 500 ps                   502 ps, 425 ps
+clk insertion, skew at SS      222.7 ps, 25.3 ps                210.3 ps, 57.1 ps (macros counted)
+aclk insertion, skew at SS     215.9 ps, 8.0 ps                 203.4 ps, 9.9 ps
+clk insertion at TT, FF        n/a here                         156.3 ps, 126.4 ps
+Power at TT (workload)         85.1 mW                          100.0 mW
+IR drop, worst rail            0.92% (4 mW a macro)             1.08% (4.7 mW a macro)
+Registers, scan flops          9,552, 9,635 in 8 chains         9,552, 9,636 in 8 chains
+=============================  ===============================  ===============================
+
+The budgets keep the 850 MHz grade's share of the period, and count from the mean clock arrival at the registers
+as before. The outline, keep-out, reserved tracks, supply mesh and the pins' sides and layers are release 1.2's;
+the view check finds all 318 ports on the side and layer of their group, but the pins were not compared with
+release 1.2.1's one by one. The timing models are now written with ``clk`` alone, since the model writer counted
+the generated ``aclk`` from the gate's own pin: release 1.2.1's models gave the AXI ready outputs up to 96 ps less
+clock-to-output than its flat block would at 1,000 MHz, and release 2.0's agree with the flat block within
+0.3 ps. A parent that balanced its tree to release 1.2.1's models should time the AXI outputs again. The
+configuration register ``CONTROL`` and the response rule of release 1.2.1 are part of the RTL (section 16).
