@@ -390,7 +390,7 @@ The budgets keep the 850 MHz grade's share of the period, and count from the mea
 as before. The outline, keep-out, reserved tracks, supply mesh and the pins' sides and layers are release 1.2's;
 the view check finds all 318 ports on the side and layer of their group, but the pins were not compared with
 release 1.2.1's one by one. The timing models are now written with ``clk`` alone, since the model writer counted
-the generated ``aclk`` from the gate's own pin: release 1.2.1's models gave the AXI ready outputs up to 96 ps less
-clock-to-output than its flat block would at 1,000 MHz, and release 2.0's agree with the flat block within
-0.3 ps. A parent that balanced its tree to release 1.2.1's models should time the AXI outputs again. The
+the generated ``aclk`` from the gate's own pin and so left out the tree up to the gate: models of release 2.0's layout
+written the old way gave the AXI ready outputs up to 96 ps less clock-to-output than the flat block, and release
+1.2.1's view check had shown up to 5.1 ps there. Release 2.0's models agree with the flat block within 0.3 ps. The
 configuration register ``CONTROL`` and the response rule of release 1.2.1 are part of the RTL (section 16).
