@@ -96,14 +96,17 @@ Open items and known weaknesses:
 - The spoiled-layout cases of the project's checks (`make check-spoiled`, `make check-views-spoiled`) have not been
   run on release 2.0's layout; the sign-off's own layout faults of the configuration were caught in run 28.
 - Mutants surviving on the new RTL with the locked bench, which cannot take a new test (the default draw catches
-  30 of 30 and 20 of 20): `--seed 2` #6 (a profile-table flop, bit 16 of profile 5 red's drop maximum, inverted)
-  and #18 (lane B's `history1_valid` reset lost, as in releases 1.1 and 1.2); `--seed 3` #11 (lane B's `u_deq_enq`
-  read enable held at 1, as before); and in the extra draw `--seed 1` #17 (a lost `!high` term of the ingress
-  engines' borrow), #21 (bit 9 of `HDRM_GROUP_LIMIT` held at 0 in the headroom compare), #25 (bit 3 of the shared
-  part's initialization counter inverted), #29 (one profile-table gate's `scan_mode` input held at 0, which only
-  capture mode shows), control #90 (the XOFF hysteresis word held at 0 in the merge of a partial write) and control
-  #99 (lane A's `u_qs_even` read enable held at 1). Why the bench misses each has not been worked out for every
-  one, and no directed test of the project's own was landed.
+  30 of 30 and 20 of 20). Four can change an output, and the bench never gives the stimulus: `--seed 1` #17 (the
+  borrow through bit 6 of lane B's headroom engine, which the bench's `group_borrows` step gives only to lane A),
+  #21 (bit 9 of `HDRM_GROUP_LIMIT` held at 0 in group 62's compare, which never comes within 512 cells of a limit
+  with bit 9 set), control #90 (a partial-strobe write to `XOFF_HYSTERESIS` clears the bytes it keeps; the bench
+  tests strobes on `POOL_SIZE` only) and `--seed 2` #6 (bit 16 of profile 5 red's drop maximum toggling after a
+  reset of some lengths). A directed bench with a test for each was seen to pass on the RTL and fail on each of
+  the four mutants, but it stands outside the repository and has not landed. Five cannot change an output in
+  functional mode, by reading the RTL (not simulated): `--seed 1` #25 (the initialization counter still sets bit 7
+  at step 128), #29 (a gate's `scan_mode` held at 0, seen only in capture mode), control #99 and `--seed 3` #11 (a
+  macro read enable held at 1: the extra reads reach only registers used for valid requests, which read the same
+  word), and `--seed 2` #18 (lane B's `history1_valid` reset lost: no valid request arrives before ready rises).
 - The `clk` skew of 57.1 ps at SS is mostly lane B's macro clock leading by one tree level by design; the plan cuts
   that lead if skew passes 70 ps.
 - The worst setup path, `s_axi_aclken` into the `aclk` gate's enable (+22.1 ps), loses slack one for one with the
