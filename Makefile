@@ -29,7 +29,7 @@ COMMON := $(LIB)/common.tcl $(BLOCK_DIR)/setup.tcl $(SDC)
 
 .PHONY: all synth rules floorplan scan power global_place place cts global_route route final eco \
         ci-flow check-floorplan check-rules check-slvt check-utilization check-clock check-scan checks \
-        check-spoiled clock-corners stages views check-views check-views-spoiled signoff-layout picture versions clean FORCE
+        check-spoiled clock-corners clock-sinks stages views check-views check-views-spoiled signoff-layout picture versions clean FORCE
 all: eco
 
 synth:        $(BUILD)/01_synth.v
@@ -273,6 +273,14 @@ clock-corners: $(CHECK_LAYOUT).odb
 	  CHECK_CORNER=$$corner CHECK_DB=$(CHECK_LAYOUT).odb CHECK_SPEF=$(CHECK_LAYOUT).spef $(PNR_RUN) \
 	    scripts/check_clock.tcl > $(BUILD)/check_clock.$$corner.log 2>&1 || exit 1; \
 	  grep '^clock' $(BUILD)/check_clock.$$corner.log; \
+	done
+
+# Clock arrival at the macros, at each tree level and at the port registers
+clock-sinks: $(CHECK_LAYOUT).odb
+	@for corner in slow typical fast; do \
+	  CHECK_CORNER=$$corner CHECK_DB=$(CHECK_LAYOUT).odb CHECK_SPEF=$(CHECK_LAYOUT).spef $(PNR_RUN) \
+	    scripts/clock_sinks.tcl > $(BUILD)/clock_sinks.$$corner.log 2>&1 || { grep '^sinks' $(BUILD)/clock_sinks.$$corner.log; tail -3 $(BUILD)/clock_sinks.$$corner.log; exit 1; }; \
+	  echo "sinks at the $$corner corner"; grep '^sinks' $(BUILD)/clock_sinks.$$corner.log; \
 	done
 
 # The chains as ordered after the clock tree are the reference for the
