@@ -617,7 +617,37 @@ tree one level ahead of their leaf (their inputs need far more hold than a regis
 leaf of the free clock. The project's clock check counts the macros' clock pins among the sinks, so the macros' lead
 is part of its skew: at SS, with late arrivals, step 1 gave 214.2 ps of insertion and 22.7 ps of skew and step 2
 210.3 ps and 57.1 ps, the earliest sink in step 2 being lane B's macro ``u_qs_odd`` at 153.2 ps (release 1.2.1:
-222.7 ps and 25.3 ps), against limits of 350 ps and 80 ps. How far a macro leads depends on the level above its leaf,
+222.7 ps and 25.3 ps), against limits of 350 ps and 80 ps.
+
+The lead is the same in both lanes. The table below gives the clock arrival of each macro and of the registers by
+tree level on release 2.0's routed layout (run 28's database, read by ``make clock-sinks`` at SS with late arrivals).
+Every macro's buffer stands at the third level, fed from the net that feeds the driver of its nearest leaf, and the
+lanes' registers stand at the fourth. Lane B's queue-state pair is earliest, 5.4 ps ahead of lane A's, because its second-level net
+(``clknet_2_3__f_clk``, 134 um of wire) is shorter than lane A's (``clknet_2_0__f_clk``, 214 um), whose driver
+also switches 2.7 ps later. Lane B's dequeue pair hangs from a net that also clocks two registers. The skew of 57.1 ps is
+therefore the earliest macro against the latest register, a profile-table flop behind its clock gate at the fifth
+level. Among registers alone the spread is 35.3 ps (175.0 to 210.3 ps).
+
+==============================  ======  ===============  ===============
+Sinks                           Level   Count            SS arrival (ps)
+==============================  ======  ===============  ===============
+Lane A dequeue macros           3       2                165.6 to 166.2
+Lane A queue-state macros       3       2                158.6 to 158.9
+Lane B dequeue macros           3       2                159.3 to 159.5
+Lane B queue-state macros       3       2                153.2 to 153.5
+Lane A registers                4       2,007            175.5 to 192.1
+Lane B registers                4       2,007            176.3 to 186.8
+Shared part, free clock         4       2,645            175.0 to 192.1
+Shared part, behind a gate      5, 6    2,893            179.8 to 210.3
+Top level                       4, 5    84               176.3 to 191.2
+==============================  ======  ===============  ===============
+
+A parent sees none of this lead. No port path starts or ends at a macro, so the timing views carry only the
+arrivals at the registers behind the ports: 177.5 to 203.4 ps for inputs and 175.9 to 203.0 ps for outputs at SS
+(133.7 to 152.1 ps and 132.2 to 151.6 ps at TT, 109.5 to 124.0 ps and 108.6 to 123.5 ps at FF), and 89.1 ps at SS
+(67.7 ps at TT, 56.4 ps at FF) at the ``aclk`` gate, whose enable is ``s_axi_aclken``. At its own clock root the
+parent therefore sees one clock pin whose port registers are clocked 175.9 to 203.4 ps after it at SS, a spread of
+27.5 ps, and never the 57.1 ps of the block's internal skew. How far a macro leads depends on the level above its leaf,
 which differs from build to build, so the skew is read at every corner on each layout (``make clock-corners``) and
 a lead that takes skew above 70 ps is cut by hanging the macro on its leaf. Hold is
 repaired at SS and FF with a 5 ps margin after the tree and a 10 ps margin at the routed repair; the flow's FF hold
