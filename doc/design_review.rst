@@ -245,17 +245,18 @@ ID    Failing case                                      Severity  Fix           
 ====  ================================================  ========  ============================================  ============================
 D1    The plan gave the tree of step 1 only (22.7 ps    high      Section 14.5 gives both steps by the          Run 28: ``make checks`` and
       of skew in the project's check), while step 2,              project's check, names the macros' lead as    ``make clock-corners`` at
-      the RTL that lands, gives 57.1 ps against the               part of the skew, and sets a rule: a lead     SS, TT and FF
-      limit of 80 ps, lane B's macro ``u_qs_odd``                 that takes skew above 70 ps is cut by
-      leading at 153.2 ps                                         hanging the macro on its leaf
+      the RTL that lands, gives 57.1 ps against the               part of the skew, and sets a rule: a lead     SS, TT and FF;
+      limit of 80 ps, lane B's macro ``u_qs_odd``                 that takes skew above 70 ps is cut by         ``make clock-sinks`` on its
+      leading at 153.2 ps                                         hanging the macro on its leaf                 layout for the levels
 D2    The worst path at sign-off, ``s_axi_aclken``      high      Section 14.1 names the path, why the mean     Run 28: the worst setup
       into the ``aclk`` gate's enable (+9.0 ps in                 insertion delay comes off it one for one,     path at SS is this one,
       step 1), lies in no stage of the budget, and                and the remedy (a later clock on the gate),   +22.1 ps
       no change within a stage moves it                           since the budget is locked
-D3    The decision to restructure no stage rests on     low       Section 14.1 gives the spread (up to 42 ps),  Run 27 (steps 1 and 2); no
-      one synthesis: XOFF moved by 42 ps between two              the bound, and the order and way of           further synthesis was run
-      syntheses, so another could take it to about                restructuring if a stage falls below it
-      -60 ps at placement
+D3    The decision to restructure no stage rests on     low       Section 14.1 gives the spread (up to 42 ps),  Run 27 alone, on its two
+      one synthesis: XOFF moved by 42 ps between two              the bound, and the order and way of           syntheses (steps 1 and 2);
+      syntheses, so another could take it to about                restructuring if a stage falls below it       no third synthesis was run,
+      -60 ps at placement                                                                                       so the spread is a sample
+                                                                                                                of two
 D4    The flavour plan said that LVT gives the clock    low       Section 14.2 gives the roles as the flow and  Run 28: ``make checks``
       buffers and clock gates; the flow's tree buffers            the RTL set them, counts the 563 SLVT clock   (SLVT 10.5% of 57,004
       are SLVT and the RTL's gates RVT, and the share             buffers into the share, and the table says    cells)
@@ -265,6 +266,10 @@ D5    Hold at FF and IR drop at 4.7 mW rested on        low       Section 14.2 g
       hold before the routed repair was +2.3 ps, and              section 14.4 the drop scaled to 4.7 mW        at FF, IR drop 1.08%,
       no power or IR run had been made at 1 GHz                                                                 power 100.0 mW
 ====  ================================================  ========  ============================================  ============================
+
+D1 names lane B's macro because it is the earliest sink. Reading the tree levels on run 28's layout later showed
+that all eight macros, in both lanes, stand one level ahead of their registers, and that lane B's queue-state pair
+is earliest by 5.4 ps on a shorter second-level net (Louise-AQM Specification, section 14.5).
 
 The reviewer found no difference in functional mode between the profile table's load selects and release
 1.2.1's gates, by reading both units; the proof of that is ``make unit-proof``. The reviewer ran no sign-off,
