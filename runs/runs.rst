@@ -47,4 +47,5 @@ Run    Commit    Stage reached       Cells        WNS ps    TNS ps    Hold ps   
 26     2e5da32   release, both       58,669       +37.2     0         +3.4 FF   n/a       0      19,021 die   26-release-1.2.1.rst
 27     d71a549   trial at 1 GHz      60,068       +22.0     0         +12.3 FF  24 edges  0      19,021 die   27-trial-1ghz.rst
 28     d71a549   sign-off, 1 GHz     60,068       +22.1     0         +10.0 FF  24 edges  0      19,021 die   28-signoff-2.0.rst
+29     f361165   release             60,068       +22.1     0         +10.0 FF  24 edges  0      19,021 die   29-release-2.0.rst
 =====  ========  ==================  ===========  ========  ========  ========  ========  =====  ===========  ======================
