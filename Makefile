@@ -397,6 +397,71 @@ XCHECK_BENCH ?= tb/louise_aqm_xcheck_tb.sv
 check-xprop:
 	$(XCHECK_RUN) $(DESIGN_JSON) $(XCHECK_BENCH) $(BUILD)/xcheck
 
+# ----- directed testbench ---------------------------------------------------
+# The directed bench takes the runs that the sign-off configuration lists for
+# it, each with the first clock's period added last, as the sign-off does. A
+# run passes when the simulator exits 0 and the last line of its log is
+# BENCH PASS.
+DIRECTED_TOP     := louise_aqm_directed_tb
+DIRECTED_DIR     ?= build/directed
+DIRECTED_CELLS   := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+DIRECTED_PATCHES := $(sort $(wildcard tests/mutants/*.patch))
+DIRECTED_BENCH    = $(shell $(PYTHON) -c 'import sys,tomllib; b = [b for b in tomllib.load(open(sys.argv[1], "rb")).get("extra_bench", []) if b["top"] == sys.argv[2]]; print(" ".join(b[0][sys.argv[3]]) if b else "")' $(SIGNOFF_CONFIG) $(DIRECTED_TOP) $(1))
+DIRECTED_FILES    = $(call DIRECTED_BENCH,files)
+DIRECTED_RUNS     = $(call DIRECTED_BENCH,plusargs)
+DIRECTED_PERIOD   = $(shell $(PYTHON) -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
+
+# Shell text: every run on the RTL in $$rtl, logs in $$out, one line per run
+# headed $$label, and the failed runs left in $$failed
+define directed_runs
+mkdir -p $$out; \
+for file in $(RTL_FILES); do echo $$rtl/$${file#rtl/}; done > $$out/files.f; \
+printf '%s\n' $(DIRECTED_FILES) $(DIRECTED_CELLS) >> $$out/files.f; \
+failed=""; \
+for run in $(DIRECTED_RUNS); do \
+  name=$${run#+}; log=$$out/$$name.log; \
+  $(SIM_RUN) -f $$out/files.f --top $(DIRECTED_TOP) $$run +period_ns=$(DIRECTED_PERIOD) > $$log 2>&1; rc=$$?; \
+  if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+    echo "$$label: $$name passed"; \
+  else \
+    echo "$$label: $$name failed (exit $$rc): $$(grep -m 1 'BENCH FAIL' $$log || tail -n 1 $$log)"; \
+    failed="$$failed $$name"; \
+  fi; \
+done
+endef
+
+.PHONY: directed directed-mutants
+directed:
+	@test -n "$(DIRECTED_RUNS)" || { echo "directed: FAIL $(SIGNOFF_CONFIG) lists no run of $(DIRECTED_TOP)"; exit 1; }
+	@test -f $(DIRECTED_CELLS) || { echo "directed: FAIL no cell models $(DIRECTED_CELLS)"; exit 1; }
+	@rtl=rtl; out=$(DIRECTED_DIR)/rtl; label=directed; $(directed_runs); \
+	  if [ -n "$$failed" ]; then echo "directed: FAIL$$failed"; exit 1; fi; \
+	  echo "directed: PASS, $(words $(DIRECTED_RUNS)) runs"
+
+# Each patch of tests/mutants plants one mutant of the sign-off's mutant
+# check in a copy of rtl/. The bench must pass on rtl/ and fail on every copy.
+directed-mutants:
+	@test -n "$(DIRECTED_PATCHES)" || { echo "directed-mutants: FAIL no patch in tests/mutants"; exit 1; }
+	@test -n "$(DIRECTED_RUNS)" || { echo "directed-mutants: FAIL $(SIGNOFF_CONFIG) lists no run of $(DIRECTED_TOP)"; exit 1; }
+	@test -f $(DIRECTED_CELLS) || { echo "directed-mutants: FAIL no cell models $(DIRECTED_CELLS)"; exit 1; }
+	@rtl=rtl; out=$(DIRECTED_DIR)/rtl; label=clean; $(directed_runs); \
+	  if [ -n "$$failed" ]; then echo "directed-mutants: FAIL the clean RTL fails$$failed"; exit 1; fi
+	@status=0; \
+	for patch in $(DIRECTED_PATCHES); do \
+	  mutant=$$(basename $$patch .patch); copy=$(DIRECTED_DIR)/mutants/$$mutant; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/rtl; \
+	  if ! (cd $$copy && patch -s -p1 < $(CURDIR)/$$patch); then \
+	    echo "directed-mutants: FAIL $$patch does not apply"; status=1; continue; \
+	  fi; \
+	  rtl=$$copy/rtl; out=$$copy/runs; label=$$mutant; $(directed_runs); \
+	  if [ -z "$$failed" ]; then \
+	    echo "directed-mutants: FAIL $$mutant passed every run"; status=1; \
+	  else \
+	    echo "directed-mutants: $$mutant caught by$$failed"; \
+	  fi; \
+	done; \
+	test $$status -eq 0 && echo "directed-mutants: PASS, $(words $(DIRECTED_PATCHES)) mutants caught"
+
 # ----- continuous integration -----------------------------------------------
 # Steps run in this order and stop at the first failure. Each sign-off subset
 # keeps its own folder under SIGNOFF_OUT.
@@ -404,7 +469,7 @@ SIGNOFF        ?= signoff
 SIGNOFF_CONFIG ?= signoff/$(DESIGN)_1ghz.toml
 SIGNOFF_OUT    ?= build/signoff/ci
 CI_FUNCTION    ?= lock,design,bench,mutants,coverage,faults
-CI_STEPS       := ci-function ci-flow equiv ci-early check-floorplan
+CI_STEPS       := ci-function directed directed-mutants ci-flow equiv ci-early check-floorplan
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(THREADS) --out $(SIGNOFF_OUT)/function

@@ -480,6 +480,34 @@ Run                                            Covers
 In every run the testbench checks, on both lanes and in every cycle from the first reset edge on, that each
 response output other than ``rsp_valid`` is 0 while ``rsp_valid`` is 0.
 
+A directed testbench of its own stands beside the locked one, with the same model and the same every-cycle
+comparison. It gives stimulus that the locked bench cannot take, found from mutants of the sign-off's mutant
+check that survived the locked bench alone. The sign-off counts it for coverage and mutants outside a release,
+and ``make directed-mutants`` sees each of its runs fail on the mutant it was written for. Its five runs are listed
+below.
+
+=============================================  ===================================================================
+Run                                            Covers
+=============================================  ===================================================================
+``+test=group_borrow``                         A borrow through every bit of every ingress and headroom counter
+                                               engine, for each owner of the engine's slot on both lanes, with the
+                                               counts read back
+``+test=group_limit``                          All 64 groups at one headroom count, and for each bit of
+                                               ``HDRM_GROUP_LIMIT`` a limit that admits only with that bit
+``+test=strobes``                              All 16 byte-strobe patterns on every configuration word, one
+                                               profile, one weight and one queue profile index, with read-back, and
+                                               an XOFF held through a partial write of ``XOFF_HYSTERESIS``
+``+test=profile_reset``                        The profile table read back after core resets of three to six
+                                               cycles, then decisions at thresholds with bit 16 set
+``+test=capture_gates``                        A written word held on the table's write bus through five edges of
+                                               capture mode, then the whole table read back in functional mode
+=============================================  ===================================================================
+
+The capture-mode run checks the table content that section 6 describes for capture mode, every gated group
+holding the write bus and bit 16 of each threshold unchanged. Section 6 leaves that content open to a test
+program, so this run holds the RTL to its present behaviour, and a change that section 6 allows may need the run
+changed with it.
+
 The RTL was frozen at commit e16cd59. Any later change to it names the report, review finding, failing test or
 change request that calls for it, and CI holds line and branch coverage from then on.
 

@@ -45,6 +45,20 @@ from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
 
 # -----------------------------------------------------------------------------
+# Directed bench
+# -----------------------------------------------------------------------------
+# Stimulus that the locked bench cannot take: borrows through every counter
+# engine, the headroom limit of every group, byte strobes of every
+# configuration word, the profile table after resets of both parities and its
+# gates in capture mode. The mutant and coverage checks count it, a release
+# does not.
+[[extra_bench]]
+top      = "louise_aqm_directed_tb"
+files    = ["model/fakeregfile_128x64.sv", "model/aqm_model_pkg.sv", "tests/louise_aqm_directed_tb.sv"]
+plusargs = ["+test=group_borrow", "+test=group_limit", "+test=strobes", "+test=profile_reset",
+            "+test=capture_gates"]
+
+# -----------------------------------------------------------------------------
 # Scan and crossings
 # -----------------------------------------------------------------------------
 [[inserted]]
