@@ -3,9 +3,9 @@
    30-drc-windows-2.0.rst  DRC windows and spoiled layouts of release 2.0
    ===========================================================================
 
-##########################################
+######################################################
 Run 30: DRC Windows and Spoiled Layouts of Release 2.0
-##########################################
+######################################################
 
 1. DRC Draws
 ============
