@@ -369,7 +369,8 @@ through the same chains and the same order, and the captured value of that flop 
 Release 2.0 is release 1.2.1's function laid out again for a 1,000 MHz ``clk`` and a 2,000 ps ``aclk`` (Louise-AQM
 Specification, section 14). It is a new layout: the chip re-reads every view, which ``make views`` writes into
 ``build/louise_aqm/views`` at 1,000 ps, one corner a session. The sections above give release 1.2.1's figures;
-the ones that change are below (run 28). Release 2.0 has not yet been released from a fresh clone.
+the ones that change are below (run 28). Release 2.0 is commit f361165, released from a fresh clone in run 29 with
+run 28's layout.
 
 =============================  ===============================  ===============================
 Item                           Release 1.2.1 (850 MHz)          Release 2.0 (1,000 MHz)
@@ -394,3 +395,9 @@ the generated ``aclk`` from the gate's own pin and so left out the tree up to th
 written the old way gave the AXI ready outputs up to 96 ps less clock-to-output than the flat block, and release
 1.2.1's view check had shown up to 5.1 ps there. Release 2.0's models agree with the flat block within 0.3 ps. The
 configuration register ``CONTROL`` and the response rule of release 1.2.1 are part of the RTL (section 16).
+
+The macros' clock pins lead the registers by one tree level inside the block, which gives the 57.1 ps of skew, but
+no port path starts or ends at a macro. At its clock root the chip sees the registers behind the ports clocked
+175.9 to 203.4 ps after the ``clk`` pin at SS, 132.2 to 152.1 ps at TT and 108.6 to 124.0 ps at FF, and the
+``aclk`` gate, whose enable is ``s_axi_aclken``, at 89.1 ps at SS (Louise-AQM Specification, section 14.5). The
+timing views carry these arrivals in their arcs.
