@@ -1,0 +1,98 @@
+..
+   ===========================================================================
+   31-directed-bench.rst  Directed testbench and mutant draws of release 2.0
+   ===========================================================================
+
+####################################################
+Run 31: Directed Testbench and Mutant Draws of 2.0
+####################################################
+
+1. Cause
+========
+
+Run 28's mutant draws left nine survivors of the locked bench, which cannot take a new test: ``--seed 1`` #17,
+#21, #25, #29 and control #90 and #99, ``--seed 2`` #6 and #18, ``--seed 3`` #11. Four of them change an output
+under stimulus that the locked bench never gives, and #29 changes the profile table in capture mode only.
+
+2. Directed Testbench
+=====================
+
+A directed testbench (five runs, Louise-AQM Specification, section 12) compares every output with the reference
+model in every cycle, as the locked bench does, and is listed as an extra bench of the sign-off configuration, so
+that the mutant and coverage checks count it outside a release. Each targeted mutant stands in tests/mutants as a
+patch of the RTL that reproduces the sign-off's mutant, traced in the draw's mutated netlist. With each patch and
+with the sign-off's own mutated netlist, the bench fails the same run at the same cycle with the same message.
+``make directed-mutants`` passes the clean RTL through all five runs and fails each patched copy:
+
+.. code-block:: text
+
+   directed: PASS, 5 runs
+   directed-mutants: seed1_17 caught by test=group_borrow
+   directed-mutants: seed1_21 caught by test=group_limit
+   directed-mutants: seed1_29 caught by test=capture_gates
+   directed-mutants: seed1_control90 caught by test=strobes
+   directed-mutants: seed2_6 caught by test=profile_reset
+   directed-mutants: PASS, 5 mutants caught
+
+========================  ======  =============================================================================
+Run                       Cycles  Mutant caught, and how
+========================  ======  =============================================================================
+``+test=group_borrow``    5,692   ``--seed 1`` #17, the borrow through bit 6 of the headroom engine fed by lane
+                                  B's enqueue: every engine borrows through every bit of its count, and moving the
+                                  stuck borrow to any of the 72 (kind, slot, bit) places that can change a result
+                                  fails this run
+``+test=group_limit``     2,656   ``--seed 1`` #21, bit 9 of ``HDRM_GROUP_LIMIT`` held at 0 in group 62's compare:
+                                  136 copies with a limit bit of groups 0, 1, 62 or 63 stuck at 0 or 1 fail it
+``+test=strobes``         5,656   ``--seed 1`` control #90, a partial write to ``XOFF_HYSTERESIS`` that clears the
+                                  bytes it keeps: caught by read-back and by the XOFF that the kept bytes hold
+``+test=profile_reset``   8,448   ``--seed 2`` #6, bit 16 of profile 5 red's drop maximum inverted: caught by
+                                  read-back and by decisions in rounds of nine edges, so that requests meet both
+                                  phases of the toggling bit
+``+test=capture_gates``   2,900   ``--seed 1`` #29, a gate's ``scan_mode`` held at 0: the table's gated groups
+                                  load the write bus in capture mode only with the gate forced open
+========================  ======  =============================================================================
+
+The capture-mode run holds the RTL to the table content that section 6 of the specification describes but
+leaves open to a test program, so a change that section 6 allows may need that run changed with it.
+
+3. Mutant Draws
+===============
+
+The draws ran on commit fc0263d, with the directed bench in the configuration:
+``signoff run signoff/louise_aqm_1ghz.toml --only mutants --seed N -j 4 --out build/signoff/mut31-seedN``, and the
+default draw with design and coverage.
+
+==============  ======================  ======================  ======================  =========
+Draw            Locked bench (run 28)   Both benches            Survivors               Time
+==============  ======================  ======================  ======================  =========
+default         30 of 30, 20 of 20      30 of 30, 20 of 20      none                    194 s
+``--seed 1``    26 of 30, 18 of 20      29 of 30, 19 of 20      25; control 99          241 s
+``--seed 2``    28 of 30, 20 of 20      29 of 30, 20 of 20      18                      228 s
+``--seed 3``    29 of 30, 20 of 20      29 of 30, 20 of 20      11                      230 s
+==============  ======================  ======================  ======================  =========
+
+.. code-block:: text
+
+   note: survivor 25 (all): rtl/aqm_shared.sv:121: u_shared.init_count[3] inverted (Yosys's $dff, pin Q, bit 3 of 8)
+   note: survivor 99 (control): rtl/aqm_lane.sv:214: u_lane_a.u_qs_even.read_enable stuck at 1
+   note: survivor 18 (all): rtl/aqm_queue_state.sv:298: u_lane_a.u_dequeue.core_reset stuck at 0 as the condition
+         of 'if (core_reset) begin', in the logic of u_lane_b.u_queue_state.history1_valid
+   note: survivor 11 (all): rtl/aqm_sram_1r1w.sv:20: u_lane_b.stage0_valid stuck at 1 at pin ren_in of
+         u_lane_b.u_deq_enq.u_macro
+
+Coverage with both benches is 100% of 724 lines and 194 branches, and the locked bench alone, which binds at a
+release, also reaches 100%.
+
+4. The Four Left
+================
+
+The four survivors are argued from the RTL to change no output in functional mode, and are not proved here:
+``--seed 1`` #25 (the initialization counter, with bit 3 inverted, still sets bit 7 at step 128), control #99 and ``--seed 3`` #11 (a macro read enable held at 1: the extra reads
+reach only registers that are used for valid requests, which read the same word) and ``--seed 2`` #18 (lane B's
+``history1_valid`` loses its reset, and no valid request arrives before ready rises). The sign-off's own proof replaced none of them.
+
+5. Not Done
+===========
+
+The release counts the locked bench alone, which still gives 26 of 30 on ``--seed 1``. The strobe run covers one
+profile and colour, one weight and one queue profile index of the tables, not every word.

@@ -15,13 +15,14 @@ cells are drawn 0.4 um larger than they are, so that a cluster shows.
 
 ## Releases
 
-This tree is release 2.0 in the making: the 1,000 MHz grade of release 1.2.1's function (Louise-AQM Specification,
-section 14), with the sign-off configuration signoff/louise_aqm_1ghz.toml and the locked 1 GHz limits. Its layout
-is signed off in the working tree (run 28, below), but release 2.0 is **not released**: no `make signoff` from a
-fresh clone and no `signoff run signoff/louise_aqm_1ghz.toml --release` has been run, so no commit is named as
-release 2.0 yet. The figures of this README are from runs 27 and 28; the layout of run 28 is built by commit
-d71a549's sources, and the commits after it change the configuration's workload name (read by power only), the
-view script and documents.
+Release 2.0 is commit f361165: the 1,000 MHz grade of release 1.2.1's function (Louise-AQM Specification, section
+14), signed off by signoff/louise_aqm_1ghz.toml with the locked 1 GHz limits. It was released from a fresh clone
+with an empty build in run 29: `make signoff` gave SIGNOFF PASS with every project check passing, and
+`signoff run signoff/louise_aqm_1ghz.toml --release` gave SIGNOFF PASS with nothing pending and all twelve faults
+caught. Its routed layout is run 28's (DEF sha256 4384999a...), so the figures of this README come from runs 28
+and 29 unless a row names another run. The commits after f361165 add the directed testbench (listed in the
+configuration as an extra bench, which a release does not count), its mutant patches, the clock-level report and
+documents. They change no RTL, constraint or flow setting, so the released layout stands.
 
 The 850 MHz grade is release 1.2.1, commit 2e5da32, a metal-only change of release 1.2, released from a fresh clone
 in run 26. Release 1.2 is commit 3803c70, release 1.1 commit e793121 and release 1.0 commit daac254. Each of them
@@ -30,7 +31,7 @@ its time; release 1.2.1's patch lists, faults and configuration stay in its comm
 1.2.1's change into rtl/, model/ and tb/, and keeps the metal-only flow (eco/eco.mk) for a next change on release
 2.0's layout.
 
-| Target | Limit | Release 2.0 layout (run 28) | Measured by |
+| Target | Limit | Release 2.0 (runs 28, 29) | Measured by |
 |---|---|---|---|
 | Clock | 1,000 MHz (1,000 ps) | setup +22.1 ps at SS, +121.8 ps at FF | sign-off, func and shift |
 | Hold (SS and FF, 8 ps) | slack >= 0 | +35.9 ps at SS; +12.2 ps (func) and +10.0 ps (shift) at FF | sign-off |
@@ -39,13 +40,13 @@ its time; release 1.2.1's patch lists, faults and configuration stay in its comm
 | Request to decision | at most 8 cycles | 6 | testbench workload run |
 | SLVT share | at most 32% | 10.5% of cells | `make checks` |
 | Clock insertion delay | 350 ps, 420 ps to `aclk` | 210.3 ps, 203.4 ps | `make checks` (SS, late) |
-| Clock skew | at most 80 ps | 57.1 ps (`clk`, lane B's macro leading by design), 9.9 ps (`aclk`) | `make checks`, `make clock-corners` |
+| Clock skew | at most 80 ps | 57.1 ps (`clk`, the macros one tree level ahead by design), 9.9 ps (`aclk`) | `make checks`, `make clock-corners`, `make clock-sinks` |
 | Static IR drop per rail, 4.7 mW per macro | at most 2% | 1.08% | sign-off |
 | Manufacturability rules 1, 2, 3 | no violation | 0, 0, 0 | `make checks` on the routed database |
 | Placed cells | at most 100,000 (about 50,000 aimed) | 57,004, of which 798 spares and 42 tie cells | sign-off |
 | Router violations, DRC, LVS | none | 0, PASS, PASS | sign-off |
 
-Release 1.2.1 and release 2.0's layout compare as below (runs 24, 26 and 28).
+Release 1.2.1 and release 2.0 compare as below (runs 24, 26, 28 and 29).
 
 | Figure | Release 1.2.1 (850 MHz) | Release 2.0 (1,000 MHz) |
 |---|---|---|
@@ -79,42 +80,40 @@ out the clock tree up to the `aclk` gate on the AXI outputs (up to 96 ps at SS);
 
 ## Closed and open
 
-Closed: release 1.2.1's change merged into rtl/, model/ and tb/, equal to the locked bench and model; the 1 GHz
-configuration with release 1.2's and release 1.2.1's faults (8 of 8 caught in run 28); the plan (specification,
-section 14) and its review; the trial and the layout at 1,000 MHz with SIGNOFF PASS and the project's checks
-passing (run 28); the timing models' missing `aclk` tree; the default mutant draw (30 of 30, 20 of 20), `--seed 2` and `--seed 3`, and coverage at 100% of lines and branches on the new RTL (run 28);
-CI on commit be04b0f. Open: the items below.
+Closed: release 2.0 released from a fresh clone (run 29, both runs SIGNOFF PASS, twelve faults caught, project
+checks passing); release 1.2.1's change merged into rtl/, model/ and tb/, equal to the locked bench and model; the
+plan (specification, section 14) and its review, each finding with the run that closed it (design review, section
+1.7); the timing models' missing `aclk` tree; the spoiled-layout cases of every project check and of the view check,
+each caught on release 2.0's layout (run 30); 19 DRC draws on release 2.0's layout without a judged marker (run 30);
+the directed testbench, in CI, which catches five mutants that survived the locked bench (run 31); coverage at 100%
+of lines and branches with either bench; CI on commit 38a8899 (eight steps, 737 s) and on the commit that gives this
+README. Open: the items below.
 
 Open items and known weaknesses:
 
-- Release 2.0 is not released: neither `make signoff` from a fresh clone with an empty build nor the sign-off
-  command's `--release` run has been made, and the README names no release commit for it. The integration notes
-  have no section for the 1 GHz grade yet, and their figures are release 1.2.1's.
-- The sign-off DRC checks 42 of the die's 208 windows a run. On release 2.0's layout, seed 1 (in run 28) and 14 of
-  the 17 seeds of runs 22 and 25 passed with no judged marker; the draws of seeds 27, 37, 39 and 59 stopped when the
-  disk filled and are not counted, and the nine windows over the outer macros are drawn by no seed.
-- The spoiled-layout cases of the project's checks (`make check-spoiled`, `make check-views-spoiled`) have not been
-  run on release 2.0's layout; the sign-off's own layout faults of the configuration were caught in run 28.
-- Mutants surviving on the new RTL with the locked bench, which cannot take a new test (the default draw catches
-  30 of 30 and 20 of 20). Four can change an output, and the bench never gives the stimulus: `--seed 1` #17 (the
-  borrow through bit 6 of lane B's headroom engine, which the bench's `group_borrows` step gives only to lane A),
-  #21 (bit 9 of `HDRM_GROUP_LIMIT` held at 0 in group 62's compare, which never comes within 512 cells of a limit
-  with bit 9 set), control #90 (a partial-strobe write to `XOFF_HYSTERESIS` clears the bytes it keeps; the bench
-  tests strobes on `POOL_SIZE` only) and `--seed 2` #6 (bit 16 of profile 5 red's drop maximum toggling after a
-  reset of some lengths). A directed bench with a test for each was seen to pass on the RTL and fail on each of
-  the four mutants, but it stands outside the repository and has not landed. Five cannot change an output in
-  functional mode, by reading the RTL (not simulated): `--seed 1` #25 (the initialization counter still sets bit 7
-  at step 128), #29 (a gate's `scan_mode` held at 0, seen only in capture mode), control #99 and `--seed 3` #11 (a
-  macro read enable held at 1: the extra reads reach only registers used for valid requests, which read the same
-  word), and `--seed 2` #18 (lane B's `history1_valid` reset lost: no valid request arrives before ready rises).
-- The `clk` skew of 57.1 ps at SS is mostly lane B's macro clock leading by one tree level by design; the plan cuts
-  that lead if skew passes 70 ps.
+- The sign-off DRC checks 42 of the die's 208 windows a run. The 19 draws of run 30 checked 198 windows. Ten are
+  unchecked: the nine over the outer macros, which no seed draws, and window (5, 6), which seeds 1 to 70 do not
+  draw on this layout, though seed 41 drew it on releases 1.2 and 1.2.1.
+- Mutant survivors with both benches: `--seed 1` #25 and control #99, `--seed 2` #18 and `--seed 3` #11; the default
+  draw catches 30 of 30 and 20 of 20 (run 31). Each is argued from the RTL, not proved, to change no output in functional mode: #25 (the initialization counter still sets bit 7 at step 128), #99 and #11 (a macro read enable held at 1: the extra reads reach only registers used for valid requests, which read the same word) and #18 (lane B's `history1_valid` reset lost: no valid request arrives before ready rises). No proof of them has landed. A release counts the locked bench alone, on which
+  `--seed 1` still catches 26 of 30.
+- The directed bench's capture-mode run holds the profile table to the content that the specification, section 6,
+  describes for capture mode but leaves open to a test program, so a change that section 6 allows may need the run
+  changed with it. Its strobe run covers one profile and colour, one weight and one queue profile index.
+- The `clk` skew of 57.1 ps at SS is the macros' clock pins, one tree level ahead of their registers in both lanes by
+  design, against a gated profile-table flop (specification, section 14.5); the plan cuts that lead if skew passes
+  70 ps. A parent sees only the port registers' arrivals, 175.9 to 203.4 ps at SS.
 - The worst setup path, `s_axi_aclken` into the `aclk` gate's enable (+22.1 ps), loses slack one for one with the
   mean insertion delay (specification, section 14.1).
+- The decision to restructure no pipeline stage rests on run 27's two syntheses; no third was run.
 - The placed count of 57,004 is under the bar but above the requirements' figure of about 50,000.
 - No mode times scan capture (`scan_mode` high, `scan_en` low), and the specification leaves the profile table
   and AXI responses open in that mode.
 - The abstract has no cut layers; the register file's one-hot reads have no unit proof of their own.
+- `make eco-refuse` has not been run on release 2.0's layout.
+- Integration notes: sections 1 to 13 give release 1.2.1's figures at 850 MHz, sections 14 to 16 the changes of
+  releases 1.1 to 1.2.1, and section 17 gives release 2.0's figures, budgets, clock arrivals at the ports and
+  views.
 - The locked outline goal's comment in the 850 MHz limits names release 1.0's outline; the goal itself holds.
 
 ## Building and testing
@@ -127,10 +126,12 @@ is made by the flow.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by .ci/run: sign-off of lock, design, bench, coverage, mutants and the bench faults; the flow through global placement at 1,000 ps with its constraint and supply checks, equivalence of the placed netlist, early sign-off and the floorplan check |
+| `make ci` | The test command, run by .ci/run: sign-off of lock, design, bench, coverage, mutants and the bench faults; the directed testbench and its mutant copies; the flow through global placement at 1,000 ps with its constraint and supply checks, equivalence of the placed netlist, early sign-off and the floorplan check |
 | `make signoff` | Synthesis to the final layout and views, the sign-off command on every check (signoff/louise_aqm_1ghz.toml), then the project's own checks |
 | `make` (`make eco`) | Synthesis through the routed ECO stage under build/louise_aqm |
 | `make stages` | Placed slack of the named pipeline stages and region density |
+| `make directed` | Every run of the directed testbench that the sign-off configuration lists, in the simulator |
+| `make directed-mutants` | The directed testbench on the RTL, which must pass, and on a copy of the RTL for each mutant patch in tests/mutants, each of which must fail |
 | `make unit-proof` | The profile table proved equal to release 1.2.1's unit in both directions, and a spoiled copy seen to fail |
 | `make metal`, `make patch-list`, `make patch-proof`, `make check-eco`, `make eco-paths` | A metal-only change on this layout, taken from a folder of its own (eco/eco.mk says what it holds); none is given in this release |
 | `make eco-refuse` | Patches that need more than wires and spares, each refused, on a small change of their own |
@@ -138,6 +139,7 @@ is made by the flow.
 | `make check-views` | The views read back by a parent: reserved tracks, keep-out, pins, supply, models against the flat block, SDC |
 | `make checks` | Rules, SLVT share, utilization, insertion delay and skew, scan shift through all chains |
 | `make clock-corners` | Insertion delay and skew at every corner |
+| `make clock-sinks` | Clock arrival at each macro, at each tree level and at the registers behind the ports, at every corner |
 | `make check-xprop`, `make equiv-final` | Four-state simulation (no control output unknown after reset); the routed netlist against the RTL |
 
 ## Layout of the repository
@@ -150,6 +152,7 @@ is made by the flow.
 | constraints/ | SDC of the functional and shift modes |
 | flow/ | Tcl flow library (flow/lib) and the block's settings (flow/louise_aqm) |
 | scripts/ | Rule builder, the layout, scan, view and picture scripts, the metal-only patch generator and its checks |
+| tests/ | Directed testbench, and the sign-off mutants that it catches as patches of rtl/ (tests/mutants) |
 | tests/cases/ | Faults planted in the layout, RTL and views, proof steps of the ingress unit, release 1.2.1's profile unit for the unit proof |
 | eco/ | The metal-only flow's make file, the patch proof and the refusal cases |
 | tools/ | Tool commands, synthesis script, unit proofs and tool notes |
