@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 include tools/tools.mk
+include tools/proof_tools.mk
 
 DESIGN      := louise_aqm
 DESIGN_JSON ?= design.json
@@ -389,6 +390,17 @@ unit-proof:
 	else \
 	  echo "unit-proof: the spoiled aqm_profiles failed, as it must"; grep -m 1 'Verdict' $(UNIT_DIR)/spoiled.log; \
 	fi
+
+# ----- surviving mutants ----------------------------------------------------
+# Each mutant that survives the locked bench is applied to a copy of the RTL
+# and the unit that holds it is proved to give the same outputs, scan held
+# off. The spoiled copy of mutant 17 of --seed 1 changes an output and must
+# be found different. One verdict line per mutant.
+MUTANT_TABLE ?= tests/mutants/proofs.txt
+MUTANT_DIR   ?= $(BUILD)/mutant_proof
+.PHONY: mutant-proof
+mutant-proof:
+	$(MUTANT_PROOF) $(MUTANT_TABLE) $(MUTANT_DIR)
 
 # ----- four-state reset check -----------------------------------------------
 # No control output may be unknown once both resets have acted

@@ -8,6 +8,13 @@
 # EQUIV_UNIT_MODE=replace with EQUIV_UNIT_HOLD="name=value .." suits units
 # whose scan behaviour differs; the default pairs every register.
 # A held input that only the candidate has is added to a wrapped golden.
+# A unit of several files lists the others in EQUIV_UNIT_FILES, read from
+# each side's folder. EQUIV_UNIT_MODELS are read by both sides as they are,
+# EQUIV_UNIT_LIBS are further Liberty files (macros kept as boxes),
+# EQUIV_UNIT_PARAMS="name=value .." sets the unit's parameters, and
+# EQUIV_UNIT_RESET="name=value" with EQUIV_UNIT_RESET_CYCLES gives the reset.
+# A model's memory of more than 4096 bits needs EQUIV_UNIT_MEMORY_BITS.
+# Exit 1 means not equivalent, 2 no answer, 3 any other failure.
 
 set -u -o pipefail
 
@@ -22,13 +29,29 @@ mode=${EQUIV_UNIT_MODE:-strict}
 hold=${EQUIV_UNIT_HOLD:-}
 threads=${THREADS:-4}
 wall=${EQUIV_WALL_S:-900}
+unit_files=${EQUIV_UNIT_FILES:-}
+models=()
+for model in ${EQUIV_UNIT_MODELS:-}; do models+=("$(realpath "$model")"); done
+extra_libs=()
+for lib in ${EQUIV_UNIT_LIBS:-}; do extra_libs+=("$(realpath "$lib")"); done
+params=${EQUIV_UNIT_PARAMS:-}
+reset=${EQUIV_UNIT_RESET:-}
+reset_cycles=${EQUIV_UNIT_RESET_CYCLES:-}
+memory_bits=${EQUIV_UNIT_MEMORY_BITS:-4096}
 
 fail() {
   echo "equiv_unit FAIL: $*"
-  exit 1
+  exit 3
 }
 
-for input in "$golden/aqm_pkg.sv" "$golden/$module.sv" "$candidate/$module.sv" "${steps[@]}"; do
+sources() {
+  local side=$1 name list=()
+  for name in $unit_files; do list+=("$side/$name"); done
+  list+=("${models[@]}" "$side/$module.sv")
+  echo "${list[*]}"
+}
+
+for input in "$golden/aqm_pkg.sv" $(sources "$golden") $(sources "$candidate") "${steps[@]}"; do
   [ -s "$input" ] || fail "missing input $input"
 done
 
@@ -42,6 +65,9 @@ for vt in LVT RVT SLVT; do
     libs+=("$lib_dir/asap7sc7p5t_$family.lib.gz")
   done
 done
+libs+=("${extra_libs[@]}")
+param_args=()
+for pair in $params; do param_args+=(-G "$pair"); done
 
 # ----- candidate netlist ----------------------------------------------------
 # eqcheck refuses paths through a link and inputs in its working folder
@@ -55,7 +81,8 @@ set_dont_use {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 foreach tag {R SL} {
   set_dont_use [list DFF*_ASAP7_75t_\$tag DHL*_ASAP7_75t_\$tag DLL*_ASAP7_75t_\$tag]
 }
-read_slang -top $module $candidate/aqm_pkg.sv $(ls "$candidate"/aqm_clock_gate.sv 2>/dev/null) $candidate/$module.sv
+set_memory_limit $memory_bits
+read_slang -top $module ${param_args[*]} $candidate/aqm_pkg.sv $(ls "$candidate"/aqm_clock_gate.sv 2>/dev/null) $(sources "$candidate")
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -69,8 +96,10 @@ ref_args=()
 for lib in "${libs[@]}"; do ref_args+=(--lib "$lib"); done
 golden_files=("$golden/aqm_pkg.sv")
 [ -s "$golden/aqm_clock_gate.sv" ] && golden_files+=("$golden/aqm_clock_gate.sv")
+for name in $unit_files; do golden_files+=("$golden/$name"); done
+golden_files+=("${models[@]}")
 reference() {
-  gatesyn ref --top "$module" "${ref_args[@]}" --threads "$threads" --findings in/findings.txt \
+  gatesyn ref --top "$module" "${param_args[@]}" "${ref_args[@]}" --threads "$threads" --findings in/findings.txt \
     -o in/ref.v "${golden_files[@]}" "$1" > ref.log 2>&1 || { tail -5 ref.log; fail "reference not written"; }
   if grep -q '^stop' in/findings.txt; then
     grep '^stop' in/findings.txt
@@ -165,7 +194,7 @@ if [ ${#steps[@]} -gt 0 ]; then
   index=0
   for step in "${steps[@]}"; do
     index=$((index + 1))
-    gatesyn ref --top "$module" --threads "$threads" -o "$hints/step$index.v" \
+    gatesyn ref --top "$module" "${param_args[@]}" "${ref_args[@]}" --threads "$threads" -o "$hints/step$index.v" \
       "${golden_files[@]}" "$step" >> ref.log 2>&1 || fail "step $step not read"
     echo "middle step$index step$index.v $module" >> "$hints/hints.lec"
     names="$names step$index"
@@ -204,6 +233,8 @@ for pair in $hold; do constants+=("${pair%%=*}: ${pair#*=}"); done
     echo "mode: $mode"
   fi
   [ ${#constants[@]} -gt 0 ] && echo "constants: {$(IFS=,; echo "${constants[*]}")}"
+  [ -n "$reset" ] && echo "reset: {${reset%%=*}: ${reset#*=}}"
+  [ -n "$reset_cycles" ] && echo "reset_cycles: $reset_cycles"
   echo "golden_x: free"
   echo "coarse_cells: true"
   echo "clock: ['clk']"
@@ -222,7 +253,7 @@ seconds=$(( $(date +%s) - start ))
 grep -h 'Verdict' run.log | tail -1 | sed 's/^.*Verdict/Verdict/'
 case $status in
   0) echo "equiv_unit pass: $module of $candidate equals $golden ($seconds s)" ;;
-  1) fail "not equivalent ($seconds s, see $work/run.log)" ;;
-  2) fail "no answer within the budget or undecided points ($seconds s, exit 2)" ;;
+  1) echo "equiv_unit FAIL: not equivalent ($seconds s, see $work/run.log)"; exit 1 ;;
+  2|124) echo "equiv_unit FAIL: no answer within the budget or undecided points ($seconds s, exit $status)"; exit 2 ;;
   *) fail "eqcheck refused the job or could not run (exit $status, $seconds s)" ;;
 esac
