@@ -396,7 +396,7 @@ unit-proof:
 # and the unit that holds it is proved to give the same outputs, scan held
 # off. The spoiled copy of mutant 17 of --seed 1 changes an output and must
 # be found different. One verdict line per mutant.
-MUTANT_TABLE ?= tests/mutants/proofs.txt
+MUTANT_TABLE ?= tests/mutants/proofs/proofs.txt
 MUTANT_DIR   ?= $(BUILD)/mutant_proof
 .PHONY: mutant-proof
 mutant-proof:

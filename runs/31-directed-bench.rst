@@ -86,10 +86,46 @@ release, also reaches 100%.
 4. The Four Left
 ================
 
-The four survivors are argued from the RTL to change no output in functional mode, and are not proved here:
-``--seed 1`` #25 (the initialization counter, with bit 3 inverted, still sets bit 7 at step 128), control #99 and ``--seed 3`` #11 (a macro read enable held at 1: the extra reads
-reach only registers that are used for valid requests, which read the same word) and ``--seed 2`` #18 (lane B's
-``history1_valid`` loses its reset, and no valid request arrives before ready rises). The sign-off's own proof replaced none of them.
+The four survivors of both benches were argued from the RTL to change no output in functional mode: ``--seed 1``
+#25 (the initialization counter, with bit 3 inverted, still sets bit 7 at step 128), control #99 and ``--seed 3``
+#11 (a macro read enable held at 1, whose extra reads reach only registers used for valid requests), and
+``--seed 2`` #18 (lane B's ``history1_valid`` loses its reset). The sign-off's own proof replaced none of them.
+``make mutant-proof`` now proves each, scan held at 0. It applies the mutant's patch to a copy of the RTL and first
+compares the unit that holds it with the equivalence tool, registers free; where that stays undecided, it uses a
+cone proof or k-induction, as the table of the proofs gives.
+
+==============  ==============================  ================================================================
+Mutant          Unit                            Verdict
+==============  ==============================  ================================================================
+``--seed 1``    ``aqm_shared``, cone of         PROVED by the equivalence tool in both directions on the cone from
+#25             ``init_done``                   ``core_reset`` to ``init_done``; the whole unit stayed undecided
+                                                (503 s)
+control #99     ``aqm_lane``, lane A            PROVED by k-induction (2 frames, base from any common state, 173 s)
+                                                with Yosys and ABC; the equivalence tool stayed undecided (557 s)
+``--seed 2``    ``aqm_lane``, lane B, macros    PROVED by k-induction (2 frames, 169 s); the equivalence tool
+#18             as boxes                        stayed undecided (544 s)
+``--seed 3``    ``aqm_lane``, lane B            PROVED by k-induction (2 frames, 182 s); the equivalence tool
+#11                                             stayed undecided (544 s)
+spoiled #17     ``aqm_ingress``                 NOT EQUIVALENT, as it must (86 s)
+==============  ==============================  ================================================================
+
+A proof on a unit with all its inputs free implies the claim for its instance in the block, since the instance can
+then be replaced. The cone proof of #25 holds because the script checks that the patch stays between the cone's two
+comments and that no signal declared inside is read outside it but its output. The induction compares the unit's
+25 outputs and lets the registers listed for each mutant (10 or 11 of 122) differ while a stated condition holds,
+such as the first cycles of the initialization with no request in the pipeline. That relation is part of the
+property, so it is proved with the outputs. The only assumptions are a common start state and a free read word of
+each macro shared by the two sides, whose write ports, and read addresses where both read, are checked equal. Yosys and ABC stand in for that step only because the
+equivalence tool was seen undecided on the lane unit. The sign-off's mutant check does not read these proofs, so
+the four still count as survivors in its draws.
+
+.. code-block:: text
+
+   mutant-proof: seed1_25 PROVED (cone of aqm_shared.sv to init_done, equivalence tool both ways; whole aqm_shared undecided)
+   mutant-proof: seed1_control99 PROVED (aqm_lane from any common start, k-induction with Yosys and ABC standing in; equivalence tool undecided)
+   mutant-proof: seed2_18 PROVED (aqm_lane from any common start, k-induction with Yosys and ABC standing in; equivalence tool undecided)
+   mutant-proof: seed3_11 PROVED (aqm_lane from any common start, k-induction with Yosys and ABC standing in; equivalence tool undecided)
+   mutant-proof: spoiled_17 NOT EQUIVALENT (aqm_ingress, equivalence tool (FAIL: not equivalent (86 s)))
 
 5. Not Done
 ===========

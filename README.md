@@ -85,7 +85,8 @@ checks passing); release 1.2.1's change merged into rtl/, model/ and tb/, equal 
 plan (specification, section 14) and its review, each finding with the run that closed it (design review, section
 1.7); the timing models' missing `aclk` tree; the spoiled-layout cases of every project check and of the view check,
 each caught on release 2.0's layout (run 30); 19 DRC draws on release 2.0's layout without a judged marker (run 30);
-the directed testbench, in CI, which catches five mutants that survived the locked bench (run 31); coverage at 100%
+the directed testbench, in CI, which catches five mutants that survived the locked bench, and proofs that the
+other four change no output (run 31); coverage at 100%
 of lines and branches with either bench; CI on commit 38a8899 (eight steps, 737 s) and on the commit that gives this
 README. Open: the items below.
 
@@ -95,8 +96,14 @@ Open items and known weaknesses:
   unchecked: the nine over the outer macros, which no seed draws, and window (5, 6), which seeds 1 to 70 do not
   draw on this layout, though seed 41 drew it on releases 1.2 and 1.2.1.
 - Mutant survivors with both benches: `--seed 1` #25 and control #99, `--seed 2` #18 and `--seed 3` #11; the default
-  draw catches 30 of 30 and 20 of 20 (run 31). Each is argued from the RTL, not proved, to change no output in functional mode: #25 (the initialization counter still sets bit 7 at step 128), #99 and #11 (a macro read enable held at 1: the extra reads reach only registers used for valid requests, which read the same word) and #18 (lane B's `history1_valid` reset lost: no valid request arrives before ready rises). No proof of them has landed. A release counts the locked bench alone, on which
-  `--seed 1` still catches 26 of 30.
+  draw catches 30 of 30 and 20 of 20 (run 31). Each is proved to change no output in functional mode by
+  `make mutant-proof`, on its unit and not on the whole block (run 31, section 4). #25 is proved by the equivalence
+  tool in both directions on the cone of the initialization counter, since the whole shared part stayed undecided.
+  #99, #18 and #11 are proved on the lane unit by k-induction from any common start state with Yosys and ABC, which
+  stand in because the equivalence tool stayed undecided on that unit; the induction lets a listed set of registers
+  differ while a stated condition holds. The same script finds a spoiled copy of `--seed 1` #17 not equivalent.
+  The sign-off's mutant check does not use these proofs, so the four stay survivors in its draws. A release counts
+  the locked bench alone, on which `--seed 1` still catches 26 of 30.
 - The directed bench's capture-mode run holds the profile table to the content that the specification, section 6,
   describes for capture mode but leaves open to a test program, so a change that section 6 allows may need the run
   changed with it. Its strobe run covers one profile and colour, one weight and one queue profile index.
@@ -132,6 +139,7 @@ is made by the flow.
 | `make stages` | Placed slack of the named pipeline stages and region density |
 | `make directed` | Every run of the directed testbench that the sign-off configuration lists, in the simulator |
 | `make directed-mutants` | The directed testbench on the RTL, which must pass, and on a copy of the RTL for each mutant patch in tests/mutants, each of which must fail |
+| `make mutant-proof` | Each surviving mutant in tests/mutants/proofs applied to a copy of the RTL and its unit proved to change no output, and a spoiled copy found not equivalent |
 | `make unit-proof` | The profile table proved equal to release 1.2.1's unit in both directions, and a spoiled copy seen to fail |
 | `make metal`, `make patch-list`, `make patch-proof`, `make check-eco`, `make eco-paths` | A metal-only change on this layout, taken from a folder of its own (eco/eco.mk says what it holds); none is given in this release |
 | `make eco-refuse` | Patches that need more than wires and spares, each refused, on a small change of their own |
@@ -152,7 +160,7 @@ is made by the flow.
 | constraints/ | SDC of the functional and shift modes |
 | flow/ | Tcl flow library (flow/lib) and the block's settings (flow/louise_aqm) |
 | scripts/ | Rule builder, the layout, scan, view and picture scripts, the metal-only patch generator and its checks |
-| tests/ | Directed testbench, and the sign-off mutants that it catches as patches of rtl/ (tests/mutants) |
+| tests/ | Directed testbench, the sign-off mutants that it catches as patches of rtl/ (tests/mutants), and the proved survivors with their table (tests/mutants/proofs) |
 | tests/cases/ | Faults planted in the layout, RTL and views, proof steps of the ingress unit, release 1.2.1's profile unit for the unit proof |
 | eco/ | The metal-only flow's make file, the patch proof and the refusal cases |
 | tools/ | Tool commands, synthesis script, unit proofs and tool notes |
