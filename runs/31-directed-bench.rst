@@ -130,5 +130,10 @@ the four still count as survivors in its draws.
 5. Not Done
 ===========
 
+The four PROVED verdicts come from one ``make mutant-proof`` run in a tree of its own, in which the patches and
+the table stood in tests/mutants. Moving them to tests/mutants/proofs changed only the paths in the table and the
+script; in this layout only the spoiled case was run again (NOT EQUIVALENT, 86 s), not the four proofs (about 45
+minutes). ``make mutant-proof`` is not a CI step, because of that run time.
+
 The release counts the locked bench alone, which still gives 26 of 30 on ``--seed 1``. The strobe run covers one
 profile and colour, one weight and one queue profile index of the tables, not every word.
