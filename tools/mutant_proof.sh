@@ -8,6 +8,8 @@
 # cone line proves a change that stays inside one cone on that cone alone.
 # Where eqcheck leaves the whole unit undecided and a relax line is given,
 # mutant_miter.py tries k-induction with Yosys and ABC in its place.
+# A name NAME:TAG applies NAME.patch again, in another unit or with other
+# parameters, such as a module's copy in the other lane.
 # One verdict line per mutant; exit 1 when a verdict is not the expected one.
 
 set -u -o pipefail
@@ -41,11 +43,11 @@ region() {
 cone_proof() {
   local name=$1 file start stop inputs output reset side dir port declared
   read -r file start stop inputs output reset <<< "$(row cone "$name")"
-  local folder=$work/$name/cone
+  local folder=$work/${name//:/_}/cone
   rm -rf "$folder"
   for side in golden candidate; do
     dir=rtl
-    [ $side = candidate ] && dir=$work/$name/rtl
+    [ $side = candidate ] && dir=$work/${name//:/_}/rtl
     mkdir -p "$folder/$side"
     cp rtl/aqm_pkg.sv "$folder/$side/"
     region "$dir/$file" "$start" "$stop" in > "$folder/$side.region"
@@ -94,14 +96,15 @@ failures=0
 while read -r -u 3 kind name expect unit params reset macros; do
   [ "$kind" = mutant ] || continue
   [ "$only" = "  " ] || [[ "$only" == *" $name "* ]] || continue
-  folder=$work/$name
+  folder=$work/${name//:/_}
+  patch_file=$(dirname "$table")/${name%%:*}.patch
   rm -rf "$folder"
   mkdir -p "$folder"
   cp -r rtl "$folder/rtl"
-  patch -s -p1 -d "$folder" < "$(dirname "$table")/$name.patch" > "$folder/patch.log" 2>&1 \
-    || { echo "mutant-proof FAIL: $name.patch does not apply"; failures=$((failures + 1)); continue; }
+  patch -s -p1 -d "$folder" < "$patch_file" > "$folder/patch.log" 2>&1 \
+    || { echo "mutant-proof FAIL: $(basename "$patch_file") does not apply"; failures=$((failures + 1)); continue; }
   if diff -rq rtl "$folder/rtl" > /dev/null; then
-    echo "mutant-proof FAIL: $name.patch changes nothing"
+    echo "mutant-proof FAIL: $(basename "$patch_file") changes nothing"
     failures=$((failures + 1))
     continue
   fi
