@@ -78,8 +78,10 @@ it; a dot marks a window that no seed checked.
 
 The 19 draws checked 198 of the 208 windows (95%) with no judged marker. Ten are unchecked: the nine over the
 outer macros (columns 0 and 15 at rows 0 to 2, column 0 at rows 10 and 11, column 15 at row 11), which no seed
-draws, as on releases 1.2 and 1.2.1, and window (5, 6), in the logic between lane A and the shared part, which
-seed 41 drew on those releases and no seed from 1 to 70 draws on this layout.
+draws, as on releases 1.2 and 1.2.1, and window (5, 6), which seed 41 drew on those releases and no seed from 1
+to 70 draws on this layout. (5, 6) lies almost wholly in the process-monitor keep-out, with supply straps and
+upper metal only; an earlier text of this record placed it in logic, which was wrong (run 32, section 5, where
+seed 78 checks it).
 
 3. Spoiled Layouts
 ==================
