@@ -21,8 +21,9 @@ with an empty build in run 29: `make signoff` gave SIGNOFF PASS with every proje
 `signoff run signoff/louise_aqm_1ghz.toml --release` gave SIGNOFF PASS with nothing pending and all twelve faults
 caught. Its routed layout is run 28's (DEF sha256 4384999a...), so the figures of this README come from runs 28
 and 29 unless a row names another run. The commits after f361165 add the directed testbench (listed in the
-configuration as an extra bench, which a release does not count), its mutant patches, the clock-level report and
-documents. They change no RTL, constraint or flow setting, so the released layout stands.
+configuration as an extra bench, which a release does not count), its mutant patches and proofs, the clock-level
+report and documents. They change no RTL, constraint or flow setting, so the released layout stands: run 32 rebuilt
+it on a new machine from the committed files, with run 28's DEF sum.
 
 The 850 MHz grade is release 1.2.1, commit 2e5da32, a metal-only change of release 1.2, released from a fresh clone
 in run 26. Release 1.2 is commit 3803c70, release 1.1 commit e793121 and release 1.0 commit daac254. Each of them
@@ -86,22 +87,27 @@ plan (specification, section 14) and its review, each finding with the run that 
 1.7); the timing models' missing `aclk` tree; the spoiled-layout cases of every project check and of the view check,
 each caught on release 2.0's layout (run 30); 19 DRC draws on release 2.0's layout without a judged marker (run 30);
 the directed testbench, in CI, which catches five mutants that survived the locked bench, and proofs that the
-other four change no output (run 31); coverage at 100%
-of lines and branches with either bench; CI on commit 38a8899 (eight steps, 737 s) and on the commit that gives this
-README. Open: the items below.
+other four change no output (run 31, run again from the committed files in run 32, with `--seed 2` #18 in both
+lanes); DRC window (5, 6), checked by seed 78 in run 32, so that 199 of the 208 windows are checked; `make
+eco-refuse` on release 2.0's layout, all seven patches refused (run 32); coverage at 100% of lines and branches with
+either bench; CI on commit 38a8899 (eight steps, 737 s), on commit 923843c on the new machine (eight steps, run 32)
+and on the commit that gives this README. Open: the items below.
 
 Open items and known weaknesses:
 
-- The sign-off DRC checks 42 of the die's 208 windows a run. The 19 draws of run 30 checked 198 windows. Ten are
-  unchecked: the nine over the outer macros, which no seed draws, and window (5, 6), which seeds 1 to 70 do not
-  draw on this layout, though seed 41 drew it on releases 1.2 and 1.2.1.
+- The sign-off DRC checks 42 of the die's 208 windows a run. The 19 draws of run 30 checked 198 windows, and seed
+  78 of run 32 checked window (5, 6), in the process-monitor keep-out; nine are unchecked, those over the outer
+  macros, which no seed draws. Seed 78 ran on run 32's GDS, which equals run 28's but for the write times in its
+  headers; the draw follows the GDS's bytes, so a seed draws other windows on each build (run 32, section 5).
+- The GDS holds the time it was written, so its sum changes with each build; the records compare the routed DEF's
+  sum, which is equal from build to build (runs 28, 29 and 32).
 - Mutant survivors with both benches: `--seed 1` #25 and control #99, `--seed 2` #18 and `--seed 3` #11; the default
   draw catches 30 of 30 and 20 of 20 (run 31). Each is proved to change no output in functional mode by
   `make mutant-proof`, on its unit and not on the whole block (run 31, section 4). #25 is proved by the equivalence
   tool in both directions on the cone of the initialization counter, since the whole shared part stayed undecided.
-  #99, #18 and #11 are proved on the lane unit by k-induction from any common start state with Yosys and ABC, which
-  stand in because the equivalence tool stayed undecided on that unit; the induction lets a listed set of registers
-  differ while a stated condition holds. The same script finds a spoiled copy of `--seed 1` #17 not equivalent.
+  #99, #18 (with lane A's and lane B's parameters) and #11 are proved on the lane unit by k-induction from any
+  common start state with Yosys and ABC, which stand in because the equivalence tool stayed undecided on that unit;
+  the induction lets a listed set of registers differ while a stated condition holds. The same script finds a spoiled copy of `--seed 1` #17 not equivalent.
   The sign-off's mutant check does not use these proofs, so the four stay survivors in its draws. A release counts
   the locked bench alone, on which `--seed 1` still catches 26 of 30.
 - The directed bench's capture-mode run holds the profile table to the content that the specification, section 6,
@@ -117,7 +123,6 @@ Open items and known weaknesses:
 - No mode times scan capture (`scan_mode` high, `scan_en` low), and the specification leaves the profile table
   and AXI responses open in that mode.
 - The abstract has no cut layers; the register file's one-hot reads have no unit proof of their own.
-- `make eco-refuse` has not been run on release 2.0's layout.
 - Integration notes: sections 1 to 13 give release 1.2.1's figures at 850 MHz, sections 14 to 16 the changes of
   releases 1.1 to 1.2.1, and section 17 gives release 2.0's figures, budgets, clock arrivals at the ports and
   views.
