@@ -42,8 +42,10 @@ CI ran on commit 923843c in a fresh clone with an empty environment (``env -i`` 
    ci step check-floorplan passed in 1 s
    8 passed, 0 failed
 
-The 1,621 s are more than the 532 s of the same commit on the old machine, because the layout build, the mutant
-proofs and the DRC probes of this run shared the cores with it.
+That took 1,621 s, with the layout build, the mutant proofs and the DRC probes of this run beside it, against 532 s
+for the same commit on the old machine. CI on commit e118ffa, which adds this run's documents and the mutant-proof
+row, passed the same eight steps with nothing beside it in 1,769 s (ci-function 758 s, ci-early 734 s), so the
+longer times come with the new machine and not with the load; their cause was not looked into.
 
 3. ECO Refusals
 ===============
