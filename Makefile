@@ -301,7 +301,8 @@ checks: check-rules check-slvt check-utilization check-clock check-scan
 
 # ----- spoiled layouts ------------------------------------------------------
 # Each check must fail on a copy of the routed layout spoiled with one fault
-# of its kind, and print the line that names that fault
+# of its kind, and print the line that names that fault. A case that is caught
+# leaves its log and removes its layout copy; one that is not keeps both.
 SPOILED     ?= $(BUILD)/spoiled
 SPOIL_NAMES := clock_layers padding reserved_track scan_chain slvt_share clock_drive unplaced_cell
 
@@ -325,6 +326,7 @@ define spoil_case
 	  echo "spoiled: $(2) failed on $(1) without printing '$(3)'"; tail -5 $(SPOILED)/$(1).$(2).log; exit 1; \
 	else \
 	  echo "spoiled: $(2) failed on $(1), as it must"; grep -m 2 '$(3)' $(SPOILED)/$(1).$(2).log; \
+	  rm -rf $(SPOILED)/$(1).odb $(SPOILED)/$(1).v $(SPOILED)/$(1).spef $(SPOILED)/$(1).scan; \
 	fi
 endef
 
@@ -452,6 +454,7 @@ directed:
 
 # Each patch of tests/mutants plants one mutant of the sign-off's mutant
 # check in a copy of rtl/. The bench must pass on rtl/ and fail on every copy.
+# A caught mutant's copy keeps only its run logs.
 directed-mutants:
 	@test -n "$(DIRECTED_PATCHES)" || { echo "directed-mutants: FAIL no patch in tests/mutants"; exit 1; }
 	@test -n "$(DIRECTED_RUNS)" || { echo "directed-mutants: FAIL $(SIGNOFF_CONFIG) lists no run of $(DIRECTED_TOP)"; exit 1; }
@@ -470,6 +473,7 @@ directed-mutants:
 	    echo "directed-mutants: FAIL $$mutant passed every run"; status=1; \
 	  else \
 	    echo "directed-mutants: $$mutant caught by$$failed"; \
+	    find $$copy ! -type d ! -name '*.log' -delete; find $$copy -depth -type d -empty -delete; \
 	  fi; \
 	done; \
 	test $$status -eq 0 && echo "directed-mutants: PASS, $(words $(DIRECTED_PATCHES)) mutants caught"

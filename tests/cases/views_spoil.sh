@@ -66,6 +66,8 @@ expect() {
   else
     echo "views spoiled: check-views failed on $name, as it must"
     grep -E -m 3 "$pattern" "$log"
+    # Caught: the log stays, the spoiled views and the check's folder go
+    rm -rf "$out/$name" "$out/$name.check"
   fi
 }
 
