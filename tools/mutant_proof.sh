@@ -11,6 +11,7 @@
 # A name NAME:TAG applies NAME.patch again, in another unit or with other
 # parameters, such as a module's copy in the other lane.
 # One verdict line per mutant; exit 1 when a verdict is not the expected one.
+# A mutant whose verdict is the expected one keeps only its logs.
 
 set -u -o pipefail
 
@@ -164,7 +165,10 @@ while read -r -u 3 kind name expect unit params reset macros; do
 
   echo "mutant-proof: $name $verdict ($how)"
   case $expect:$verdict in
-    proved:PROVED | "different:NOT EQUIVALENT") ;;
+    proved:PROVED | "different:NOT EQUIVALENT")
+      # As expected: the logs stay, the RTL copy and the tools' work trees go
+      find "$folder" ! -type d ! -name '*.log' -delete
+      find "$folder" -depth -type d -empty -delete ;;
     *) echo "mutant-proof FAIL: $name was expected $expect"; failures=$((failures + 1)) ;;
   esac
 done 3< "$table"
