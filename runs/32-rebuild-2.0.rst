@@ -136,7 +136,31 @@ release 2.0's layout without a judged marker; (5, 6) was judged on this build's 
 its write times. The nine unchecked windows are those over the outer macros (columns 0 and 15 at rows 0 to 2,
 column 0 at rows 10 and 11, column 15 at row 11), as in runs 22, 25 and 30.
 
-6. Not Done
+6. Scratch Trees
+================
+
+``make check-spoiled``, ``make check-views-spoiled``, ``make directed-mutants`` and ``make mutant-proof`` now
+remove each caught case's copy (spoiled layout and netlist, spoiled views, patched RTL, the tools' work trees) once
+its verdict is printed, and keep its logs; a case that is not caught keeps its copy (commits 39776cb and 85f4ee4).
+Run again on this build after the change, every case was caught as before and only logs were left:
+
+.. code-block:: text
+
+   spoiled: check-rules failed on clock_layers, as it must
+   spoiled: check-rules failed on padding, as it must
+   spoiled: check-rules failed on reserved_track, as it must
+   spoiled: check-scan failed on scan_chain, as it must
+   spoiled: check-slvt failed on slvt_share, as it must
+   spoiled: check-clock failed on clock_drive, as it must
+   spoiled: check-utilization failed on unplaced_cell, as it must
+   views spoiled: 4 passed, 0 failed
+   directed-mutants: PASS, 5 mutants caught
+   mutant-proof: spoiled_17 NOT EQUIVALENT (aqm_ingress, equivalence tool (FAIL: not equivalent (197 s, ...)))
+
+The spoiled cases took 38 s and the view cases 213 s; the mutant-proof script ran its spoiled row alone, not the
+four proofs again. These are the first runs of the spoiled-layout and spoiled-view cases on the new machine.
+
+7. Not Done
 ===========
 
 No whole sign-off run was made on this build: its routed DEF is run 28's, which runs 28 and 29 signed off. The
