@@ -86,12 +86,12 @@ checks passing); release 1.2.1's change merged into rtl/, model/ and tb/, equal 
 plan (specification, section 14) and its review, each finding with the run that closed it (design review, section
 1.7); the timing models' missing `aclk` tree; the spoiled-layout cases of every project check and of the view check,
 each caught on release 2.0's layout (run 30); 19 DRC draws on release 2.0's layout without a judged marker (run 30);
-the directed testbench, in CI, which catches five mutants that survived the locked bench, and proofs that the
-other four change no output (run 31, run again from the committed files in run 32, with `--seed 2` #18 in both
-lanes); DRC window (5, 6), checked by seed 78 in run 32, so that 199 of the 208 windows are checked; `make
-eco-refuse` on release 2.0's layout, all seven patches refused (run 32); coverage at 100% of lines and branches with
-either bench; CI on commit 38a8899 (eight steps, 737 s), on commit 923843c on the new machine (eight steps, run 32)
-and on the commit that gives this README. Open: the items below.
+the directed testbench, in CI, which catches five mutants that survived the locked bench, and proofs that the other
+four change no output (run 31, run again from the committed files in run 32, with `--seed 2` #18 in both lanes); DRC
+window (5, 6), checked by seed 78 in run 32, so that 199 of the 208 windows are checked; `make eco-refuse` on
+release 2.0's layout, all seven patches refused (run 32); coverage at 100% of lines and branches with either bench;
+CI on commit 38a8899 (eight steps, 737 s), on commit 923843c on the new machine (eight steps, run 32) and on the
+commit that gives this README. Open: the items below.
 
 Open items and known weaknesses:
 
@@ -104,12 +104,13 @@ Open items and known weaknesses:
 - Mutant survivors with both benches: `--seed 1` #25 and control #99, `--seed 2` #18 and `--seed 3` #11; the default
   draw catches 30 of 30 and 20 of 20 (run 31). Each is proved to change no output in functional mode by
   `make mutant-proof`, on its unit and not on the whole block (run 31, section 4). #25 is proved by the equivalence
-  tool in both directions on the cone of the initialization counter, since the whole shared part stayed undecided.
-  #99, #18 (with lane A's and lane B's parameters) and #11 are proved on the lane unit by k-induction from any
-  common start state with Yosys and ABC, which stand in because the equivalence tool stayed undecided on that unit;
-  the induction lets a listed set of registers differ while a stated condition holds. The same script finds a spoiled copy of `--seed 1` #17 not equivalent.
-  The sign-off's mutant check does not use these proofs, so the four stay survivors in its draws. A release counts
-  the locked bench alone, on which `--seed 1` still catches 26 of 30.
+  tool in both directions on the cone of the initialization counter, since the whole shared part stayed undecided;
+  that proof starts from a reset, so the cycles before the first reset are outside it. #99, #18 (with lane A's and
+  lane B's parameters) and #11 are proved on the lane unit by k-induction from any common start state with Yosys and
+  ABC, which stand in because the equivalence tool stayed undecided on that unit; the induction lets a listed set of
+  registers differ while a stated condition holds. The same script finds a spoiled copy of `--seed 1` #17 not
+  equivalent. The sign-off's mutant check does not use these proofs, so the four stay survivors in its draws. A
+  release counts the locked bench alone, on which `--seed 1` still catches 26 of 30.
 - The directed bench's capture-mode run holds the profile table to the content that the specification, section 6,
   describes for capture mode but leaves open to a test program, so a change that section 6 allows may need the run
   changed with it. Its strobe run covers one profile and colour, one weight and one queue profile index.
