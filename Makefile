@@ -6,10 +6,24 @@ include tools/tools.mk
 include tools/proof_tools.mk
 
 DESIGN      := louise_aqm
-DESIGN_JSON ?= design.json
+
+# The configuration: louise_aqm is release 2.0 (eight profiles), louise_aqm_p16
+# the 16-profile derivative. Each has its own design description, layout
+# settings, build folder and sign-off configuration; the RTL is shared.
+CONFIG      ?= louise_aqm
+ifeq ($(CONFIG),louise_aqm)
+DESIGN_JSON    ?= design.json
+SIGNOFF_CONFIG ?= signoff/louise_aqm_1ghz.toml
+DIRECTED_DIR   ?= build/directed
+else
+DESIGN_JSON    ?= designs/$(CONFIG).json
+SIGNOFF_CONFIG ?= signoff/$(CONFIG).toml
+DIRECTED_DIR   ?= build/$(CONFIG)/directed
+SIGNOFF_OUT    ?= build/signoff/ci_$(CONFIG)
+endif
 SDC         ?= constraints/func.sdc
-BUILD       ?= build/$(DESIGN)
-BLOCK_DIR   ?= flow/$(DESIGN)
+BUILD       ?= build/$(CONFIG)
+BLOCK_DIR   ?= flow/$(CONFIG)
 LIB         := flow/lib
 PLATFORM    := $(FLOW_HOME)/platforms/asap7
 PYTHON      ?= python3
@@ -417,7 +431,6 @@ check-xprop:
 # run passes when the simulator exits 0 and the last line of its log is
 # BENCH PASS.
 DIRECTED_TOP     := louise_aqm_directed_tb
-DIRECTED_DIR     ?= build/directed
 DIRECTED_CELLS   := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 DIRECTED_PATCHES := $(sort $(wildcard tests/mutants/*.patch))
 DIRECTED_BENCH    = $(shell $(PYTHON) -c 'import sys,tomllib; b = [b for b in tomllib.load(open(sys.argv[1], "rb")).get("extra_bench", []) if b["top"] == sys.argv[2]]; print(" ".join(b[0][sys.argv[3]]) if b else "")' $(SIGNOFF_CONFIG) $(DIRECTED_TOP) $(1))
@@ -482,8 +495,6 @@ directed-mutants:
 # Steps run in this order and stop at the first failure. Each sign-off subset
 # keeps its own folder under SIGNOFF_OUT.
 SIGNOFF        ?= signoff
-SIGNOFF_CONFIG ?= signoff/$(DESIGN)_1ghz.toml
-SIGNOFF_OUT    ?= build/signoff/ci
 CI_FUNCTION    ?= lock,design,bench,mutants,coverage,faults
 CI_STEPS       := ci-function directed directed-mutants ci-flow equiv ci-early check-floorplan
 

@@ -1,6 +1,7 @@
 {
   "top": "louise_aqm",
   "files": [
+    "rtl/config/aqm_config_p8.sv",
     "rtl/aqm_pkg.sv",
     "rtl/aqm_sync.sv",
     "rtl/aqm_clock_gate.sv",

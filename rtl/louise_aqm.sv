@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module louise_aqm #(
-  parameter int NUM_PROFILES = 8
+  parameter int NUM_PROFILES = aqm_config_pkg::NUM_PROFILES
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -99,5 +99,5 @@ figure = "bench_max_latency_cycles"   # request to decision
 max = 8
 
 [[goal]]
-figure = "die_area_um2"               # fixed outline from RTL freeze: 168.48 x 129.6 um, 1.3:1 at 52% utilization
+figure = "die_area_um2"               # the block's slot in the chip floorplan: 168.48 x 129.6 um
 max = 21836
