@@ -44,7 +44,7 @@ COMMON := $(LIB)/common.tcl $(BLOCK_DIR)/setup.tcl $(SDC)
 
 .PHONY: all synth rules floorplan scan power global_place place cts global_route route final eco \
         ci-flow check-floorplan check-rules check-slvt check-utilization check-clock check-scan checks \
-        check-spoiled clock-corners clock-sinks stages views check-views check-views-spoiled signoff-layout picture versions clean FORCE
+        check-spoiled clock-corners clock-sinks stages table-density views check-views check-views-spoiled signoff-layout picture versions clean FORCE
 all: eco
 
 synth:        $(BUILD)/01_synth.v
@@ -266,6 +266,14 @@ stages: $(BUILD)/06_detail_place.odb
 	STAGE_DB=$< STAGE_REPORT=$(BUILD)/06_detail_place.stages.rpt $(PNR_RUN) scripts/report_stages.tcl \
 	  > $(BUILD)/report_stages.log 2>&1 || { tail -5 $(BUILD)/report_stages.log; exit 1; }
 	@cat $(BUILD)/06_detail_place.stages.rpt
+
+# Density of the profile table's bins with padding, and the global route's
+# overflow over them
+table-density: $(BUILD)/08_grt.odb
+	DENSITY_DB=$< DENSITY_CONGESTION=$(BUILD)/08_grt.congestion.rpt DENSITY_REPORT=$(BUILD)/08_grt.density.rpt \
+	  $(PNR_RUN) scripts/table_density.tcl > $(BUILD)/table_density.log 2>&1 \
+	  || { tail -5 $(BUILD)/table_density.log; exit 1; }
+	@tail -4 $(BUILD)/08_grt.density.rpt
 
 check-slvt: $(CHECK_LAYOUT).odb
 	CHECK_DB=$(CHECK_LAYOUT).odb $(PNR_RUN) scripts/check_slvt.tcl > $(BUILD)/check_slvt.log 2>&1 \

@@ -681,3 +681,171 @@ a lead that takes skew above 70 ps is cut by hanging the macro on its leaf. Hold
 repaired at SS and FF with a 5 ps margin after the tree and a 10 ps margin at the routed repair; the flow's FF hold
 after routing was +12.4 ps in step 1 and +12.3 ps in step 2. The port budgets are those of section 11, the 850 MHz
 budgets scaled with the period, and the timing views for the chip are written at 1,000 ps, one corner a session.
+
+15. The 16-profile derivative
+=============================
+
+The derivative is release 2.0 with all 16 profiles that the requirements plan in the shared profile table. Its
+function, ports, pin sides, register map, clocks, modes, port budgets and rules are release 2.0's, and it runs at
+1,000 MHz on an outline of its own. The register map already reserves the pages of 16 profiles and reports the
+count in ``PARAMS``, so nothing seen at the ports changes but the count. It is signed off by its own configuration,
+whose level is ``louise_aqm_p16``. The plan below is derived from its trial synthesis and placement (Louise-AQM
+Runs, run 33), whose figures it quotes.
+
+15.1 Profile count by configuration
+-----------------------------------
+
+One RTL, one testbench, one directed testbench and one model serve both configurations. The count is the
+``NUM_PROFILES`` constant of the package ``aqm_config_pkg``, which each configuration's design description lists
+first among its RTL files. The top level takes its ``NUM_PROFILES`` parameter from the package and passes it down,
+and both benches read the same constant and hand it to the model. The sign-off bench cannot override parameters,
+so the count reaches the top and the benches only through the design description.
+
+=====================  ======  ===============================  ==============================================
+Configuration          Count   Package file                     Sign-off configuration (level)
+=====================  ======  ===============================  ==============================================
+Release 2.0            8       ``rtl/config/aqm_config_p8.sv``  ``louise_aqm_1ghz``
+Derivative             16      ``rtl/config/aqm_config_p16.sv`` ``louise_aqm_p16``
+=====================  ======  ===============================  ==============================================
+
+Make builds release 2.0 by default and the derivative with ``CONFIG=louise_aqm_p16``, each in its own build folder
+and with its own layout settings. Release 2.0's synthesis from the package gives 51,063 cells and 9,859.1 um2 with
+the macros, the figures of run 27's step 2.
+
+Every part that depends on the count follows it: the register file's profile pages and its refusal of a queue
+profile index of ``NUM_PROFILES`` or more, the four bits of each queue's profile index in both lanes, the lanes'
+48-entry profile selects, the table's 688 clock gates (344 at eight profiles) and its 16 weights, and the read-back
+select of the register file. The first address past the table is 0x2800 at 16 profiles.
+
+15.2 Size
+---------
+
+The trial synthesis at 1,000 ps is compared with release 2.0's by unit below (``scripts/area_table.py``). The lanes'
+areas leave out their macros, which synthesis counts at their Liberty area (275.2 um2 each) and the outline at their
+footprint (280.9 um2).
+
+==========================  =============  =============  =============  =============
+Unit                        Release 2.0    Release 2.0    Derivative     Derivative
+                            (cells)        (um2)          (cells)        (um2)
+==========================  =============  =============  =============  =============
+Ingress and XOFF            21,127         3,053.5        20,866         3,028.2
+Profile table               3,846          963.9          7,554          1,915.8
+Lane A                      9,708          1,428.4        11,772         1,751.6
+Lane B                      9,722          1,427.6        11,741         1,748.4
+Register file and AXI       6,605          777.2          8,608          1,054.3
+Top level                   55             7.0            51             7.0
+Standard cells              51,063         7,657.6        60,592         9,505.5
+Eight macros                8              2,247.2        8              2,247.2
+==========================  =============  =============  =============  =============
+
+The eight extra profiles add 9,529 cells and 1,847.9 um2 (24% of release 2.0's cells). The table doubles (2,768
+more entry and weight flops and 344 more gates). Each lane gains 323 um2, one bit more for each of its 256 profile
+indexes and twice the inputs of its profile select. The register file gains 277 um2 in its read-back select.
+
+The requirements give "about 50,000 cells" for the planned 16 profiles. The measured size at 16 profiles is 60,592
+synthesized cells and, as placed with scan, clock tree, taps, spares and repair, the sign-off count of the first
+full pass (run 34). The planned size of the derivative is corrected to these figures. No function is padded or cut
+to meet the old estimate.
+
+15.3 Outline
+------------
+
+At 52% and 1.3:1 the derivative's cells and macros (9,505.5 + 2,247.2 = 11,752.7 um2) need a core of 22,601 um2,
+171.4 x 131.9 um. As
+in release 2.0, the height is set on a 2.16 um step (rows and the macros' north pin tracks) and the width on the
+0.054 um site. The outline is 171.288 x 131.76 um (22,569 um2, 52.1%), the nearer step (168.48 x 129.6 um gives
+53.8%).
+
+It does not fit the chip's slot of 168.48 x 129.6 um (21,836 um2). It is 733 um2 (3.4%) larger, 2.81 um wider and
+2.16 um taller. The slot was sized from an eight-profile synthesis, and the eight extra profiles add 1,848 um2 of
+cells, which at 52% need 3,554 um2 more core. In the slot the derivative would start at 53.8%, above the
+requirements' starting utilization. The outline goal joins the locked limits at RTL freeze.
+
+15.4 Floorplan
+--------------
+
+The floorplan follows the data flow as in release 2.0, with its settings derived again for the new outline. The
+lanes' request, dequeue and response pins stay at mid-height of the west and east edges, the macros of each lane in
+its two corners with all pins facing the lane logic, PFC XOFF and AXI on the north edge, clock and reset at the
+south middle and scan on the south edge. The regions are sized by unit cell area at one density, as the table
+below shows (run 33).
+
+==============  =================  =========  ===============  ============================================
+Region          x (um)             Width      Cells (um2)      Holds
+==============  =================  =========  ===============  ============================================
+Lane A          0 to 32.292        32.292     1,475.5          Lane A logic beside its four macros
+Shared          32.292 to 138.996  106.704    6,556.1          Ingress, XOFF, profile table, register file
+Lane B          138.996 to 171.288 32.292     1,473.9          Lane B logic beside its four macros
+==============  =================  =========  ===============  ============================================
+
+Both lanes read the profile table in every cycle and the register file writes it only on a configuration write,
+so the table belongs between the lanes, at equal distance from both. It stays in the shared region with no fence
+of its own. Placement puts it in the north half of that region (y above 65 um), beside the register file, whose
+read-back select also takes every entry, and its 48-entry selects then reach each lane's stage-2 registers. The
+profile read stage keeps 123.9 ps of slack at placement, so nothing is gained by pulling the table south.
+
+The process-monitor keep-out is 12 x 12 um, centred at one third of the width and half the height (x = 51.096 to
+63.096 um, y = 59.88 to 71.88 um), inside the shared region and blocked on M1 to M3 as in section 7. One M7 track in
+four is reserved from x = 0.016 um at a pitch of 0.064 um, 670 tracks across the width (615 in release 2.0). The
+power grid keeps release 2.0's layers, widths and pitches. The M5 pairs are centred again on the new width (63
+pairs, offset 1.848 um), and the M6 offset is kept, because the height grows by two M6 pitches. The flow's
+estimate of the static drop at placement, with 4.7 mW a macro, is 0.94% on VDD and 1.15% on VSS, against 2%.
+
+The requirements name the risk of this table: its two read ports fan a wide select out to both lanes, and padding
+raises the real density around its flops. After scan every flop of the table is a padded scan flop. The table
+below gives the density in bins of 10.8 um over the globally routed trial (``make table-density``), where a table
+bin is one in which the table holds more than half of the cell area, and the global route's cells that end above
+their adjusted capacity.
+
+==================================  ===================  ===================
+Figure                              Release 2.0          Derivative
+==================================  ===================  ===================
+Block density, cells                55.3%                57.2%
+Block density, with padding         61.4%                63.3%
+Table bins, cells                   61.1%                59.9%
+Table bins, with padding            67.3%                65.5%
+Worst table bin, with padding       71.6%                76.4%
+Global-route overflow (tracks)      19 on 22 gcells      42 on 40 gcells
+Overflow in table bins (tracks)     0                    30
+==================================  ===================  ===================
+
+The table's bins are no denser than release 2.0's on average, but 30 of the 42 tracks of overflow lie in them,
+along the table's south edge (y = 75.6 to 97.2 um), where its selects leave for the lanes and the register file.
+Every overflowing gcell still has free tracks inside the share that the global route keeps back (25% a layer), as
+in release 2.0, whose 19 tracks routed clean. The detailed route of the first full pass is the test.
+
+15.5 Stage budget
+-----------------
+
+The stages are those of section 14.1, read after detailed placement at SS with scan flops, clock gates, OCV and the
+28 ps uncertainty in, on estimated wires (``make stages``). The first column is release 2.0 (section 14.1, step 2).
+
+============================  ============  ============
+Stage                         Release 2.0   Derivative
+                              (ps)          (ps)
+============================  ============  ============
+Loop 1 (queue state)          +30.2         +48.5
+WRED and threshold            +23.2         +25.1
+Dequeue loop                  +77.7         +96.6
+Loop 2 (shared counters)      +33.2         +26.3
+XOFF                          +25.2         +15.0
+Profile read                  +136.8        +123.9
+Profile index                 +174.3        +185.6
+Profile table writes          +157.6        +187.6
+Egress-port counters          +88.4         +80.3
+Register file and AXI         +175.2        +386.1
+Whole block                   +23.2         +15.0
+============================  ============  ============
+
+No stage is below -50 ps, so no stage is restructured. The three profile stages move by -12.9 to +30.0 ps, within the
+spread of two syntheses of nearly the same RTL (section 14.1), and the worst stage is again XOFF, which does not
+depend on the count.
+
+15.6 Clock tree
+---------------
+
+The tree keeps release 2.0's settings (section 14.5). The derivative's clock reaches 12,918 sinks against 9,636, and
+the trial's tree has 1,101 leaf buffers and seven levels against 541 and six. In the flow's estimate at SS after the
+global route, its latest sink (a table flop) is clocked at 268.7 ps against 209.5 ps for release 2.0 from the same
+flow, within the 350 ps limit. The rise moves the mean arrival that the port budgets count from (section 14.1), so
+the ``s_axi_aclken`` path into the ``aclk`` gate is the first port path to watch at sign-off.

@@ -241,17 +241,31 @@ set reserved_layer [$tech findLayer $rule_reserved_layer]
 set pitch [dbu $rule_reserved_pitch_um]
 set step [expr {$pitch * $rule_reserved_every}]
 set first [dbu $rule_reserved_offset_um]
-set tracks [expr {($width - $first + $step - 1) / $step}]
-set obstructed 0
+set half_width [expr {[dbu $rule_reserved_width_um] / 2}]
+
+# A track within half a wire of the die edge is blocked only up to the edge
+set full_height {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[$box getTechLayer] eq $reserved_layer && [$box yMin] <= 0 && [$box yMax] >= $height
-      && (([$box xMin] + [$box xMax]) / 2 - $first) % $step == 0} {
-    incr obstructed
+  if {[$box getTechLayer] eq $reserved_layer && [$box yMin] <= 0 && [$box yMax] >= $height} {
+    lappend full_height [list [$box xMin] [$box xMax]]
+  }
+}
+set tracks 0
+set obstructed 0
+for {set track $first} {$track < $width} {incr track $step} {
+  incr tracks
+  set low  [expr {max(0, $track - $half_width)}]
+  set high [expr {min($width, $track + $half_width)}]
+  foreach span $full_height {
+    lassign $span x1 x2
+    if {$x1 <= $low && $x2 >= $high} {
+      incr obstructed
+      break
+    }
   }
 }
 verdict [expr {$obstructed == $tracks}] "$obstructed of $tracks reserved $rule_reserved_layer tracks obstructed"
-set half_width [expr {[dbu $rule_reserved_width_um] / 2}]
 set on_reserved 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
