@@ -42,6 +42,7 @@
   "bench": {
     "top": "louise_aqm_tb",
     "files": [
+      "tb/config/louise_aqm_tb_config_p8.sv",
       "model/fakeregfile_128x64.sv",
       "model/aqm_model_pkg.sv",
       "tb/louise_aqm_tb.sv"

@@ -280,3 +280,64 @@ gave ``s_axi_arready``, ``s_axi_awready`` and ``s_axi_wready`` up to 96 ps less 
 block at SS, because the model writer counts a generated clock from its own pin and so left out the tree up to
 the ``aclk`` gate. At 850 MHz a path from a ``clk`` register hid it (5.1 ps at most). The models are now written
 with ``clk`` alone, which the gate passes on; the view check then passed with 0.3 ps at most on the AXI outputs.
+
+1.8 Plan of the 16-profile derivative
+-------------------------------------
+
+The plan of the 16-profile derivative (Louise-AQM Specification, section 15) was read with the requirements alone
+by a reviewer who had no part in it. The reviewer recomputed its areas, outline, regions, keep-out, reserved tracks
+and strap centring by hand and worked the count through the register map, and ran no project tool. The findings
+are listed below, most severe first, with the assessment that followed where it differs from the reviewer's.
+
+====  ================================================  ========  ============================================  ============================
+ID    Failing case                                      Severity  Fix                                           Covered by
+====  ================================================  ========  ============================================  ============================
+P1    The outline at 52% (171.288 x 131.76 um,          high      Section 15.3 decides: the derivative keeps    Run 34: laid out and
+      22,569 um2) is 733 um2 larger than the chip's               its 52% outline and the chip's slot must      checked on the derived
+      slot; in the slot it would start at 53.8%, and              grow to it; the README and the integration    outline (``make
+      the plan left the choice open                               notes say so                                  check-floorplan``); open
+                                                                                                                until the slot grows
+P2    The regions' cell areas (lanes 1,475.5 um2,       high      Not a fault of the regions: the area table    Run 33: ``make stages``
+      shared 6,556.1 um2) differ from the area table              gives each lane its 48-entry select, which    gives placed densities of
+      (lanes 1,751.6 um2), so the lanes would start at            the hierarchy puts in the profile table and   54.2%, 54.2% and 54.0% in
+      55.9% against 43.2% in the shared region                    so in the shared region. Sections 15.2 and    the three regions
+                                                                  15.4 now say so
+P3    At 16 profiles no four-bit queue profile index    high      No RTL change: the locked reference model     Run 35: the testbench
+      can reach 16, so the refusal of an index of                 masks the index to [3:0] before the check,    writes 15 and 16 at 16
+      ``NUM_PROFILES`` or more never fires, and a test            so at 16 profiles no index is refused and a   profiles and expects OKAY
+      that writes 16 and expects SLVERR fails                     write of 16 sets index 0. The interface       with index 15 and 0; a
+                                                                  (section 4.1) and section 15.1 now say so.    refusal of 16 is not
+                                                                  Refusing 16 is not met                        provided
+P4    The slot was said to be sized from an             low       Section 15.3 gives the slot as release 1.0's  This document
+      eight-profile synthesis, but release 2.0 at 52%             outline and the shortfall against release
+      needs 2,814 um2 less than the slot                          2.0's outline
+P5    "24% of release 2.0's cells" is the area ratio;   low       Section 15.2: 19% more cells, 24% more area   This document
+      the cells grow by 18.7%
+P6    "The worst stage is again XOFF, which does not    low       Section 15.5: XOFF is now the worst stage,    Run 33: ``make stages`` on
+      depend on the count": release 2.0's worst stage             and XOFF and loop 2 lose 10.2 and 6.9 ps      both builds
+      was the WRED stage, and XOFF and loop 2 lose                with the 14 um wider outline
+      slack with the wider outline
+P7    The clock conclusions rest on the latest sink     low       Section 15.6 gives the project's clock check  Run 34: ``make checks``
+      alone: no earliest sink, skew, mean arrival or              on the routed layout for both clocks and the  and the sign-off's timing
+      ``aclk`` insertion, and no slack for the port               ``s_axi_aclken`` slack at sign-off
+      path named
+P8    The register file and AXI stage gains 210.9 ps    note      Both builds end that stage at ``arready`` on  Run 33: the worst path to
+      while its read-back select doubles                          the core-reset and initialization fan-out,    ``arready`` read on both
+                                                                  buffered differently by each synthesis;       placed layouts
+                                                                  section 15.5 says so
+P9    ``PARAMS``, the table's last word, 0x2800 and     note      ``PARAMS`` [4:0] holds 16; the table page     Run 35: the testbench at
+      the pages that eight profiles leave unmapped                decode covers 0x2000 to 0x27FF, so 0x2800 is  both counts
+      are not specified at 16                                     not mapped and does not alias profile 0;
+                                                                  section 15.1 gives both counts
+P10   The overflow concentrated at the table's south    low       Section 15.4 keeps the detailed route as the  Run 34: detailed route with
+      edge was argued from release 2.0's clean route              test and names the fallback (a lower          no violation
+                                                                  placement density in the table's region)
+P11   The bench imports the RTL's configuration         note      A bench package with the count, listed in     Run 34: gate simulation in
+      package, which a netlist does not carry;                    the bench files; release 2.0's build is       the sign-off; runs 33 and
+      release 2.0's RTL changed with no proof of                  shown unchanged by its routed DEF, equal to   36: routed DEF sha256
+      equivalence; no SLVT share at 1 GHz                         run 28's; section 15 gives the SLVT share     4384999a...
+====  ================================================  ========  ============================================  ============================
+
+The reviewer judged P2 and P3 serious. P2 rested on the area table's way of giving a register's input logic to its
+unit. P3 is real: the requirements accept 8 to 16 profiles, and at 16 the register map has no illegal index to
+refuse.

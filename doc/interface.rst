@@ -290,7 +290,9 @@ core reset and initialization (every cycle in which either lane's ready is low).
 
 Byte strobes are honoured: a byte with its strobe low keeps its old value, also for the W1C bits of ``ERRORS``.
 The two low address bits are ignored. A write to a read-only register is SLVERR whatever its strobes, and the
-check of a queue profile index applies to the value after the strobes are merged. ``BRESP``, ``RRESP`` and
+check of a queue profile index applies to the value after the strobes are merged. It reads the index field [3:0]
+alone, the bits above it being ignored as in every register, so a write of 0x10 sets index 0. At 16 profiles every
+value of the field is a legal index and no queue profile write is refused. ``BRESP``, ``RRESP`` and
 ``RDATA`` are defined only while their valid is high. The AXI reset takes effect at the first
 ``aclk`` edge at which ``s_axi_aresetn`` is sampled low. It clears ``BVALID``, ``RVALID``, the ready outputs and
 any beat taken, and needs one such edge with ``s_axi_aclken`` running. A transfer already issued is executed and its

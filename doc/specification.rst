@@ -697,16 +697,20 @@ Runs, run 33), whose figures it quotes.
 
 One RTL, one testbench, one directed testbench and one model serve both configurations. The count is the
 ``NUM_PROFILES`` constant of the package ``aqm_config_pkg``, which each configuration's design description lists
-first among its RTL files. The top level takes its ``NUM_PROFILES`` parameter from the package and passes it down,
-and both benches read the same constant and hand it to the model. The sign-off bench cannot override parameters,
-so the count reaches the top and the benches only through the design description.
+first among its RTL files. The top level takes its ``NUM_PROFILES`` parameter from the package and passes it down.
+The benches also run on netlists, which carry no package, so the design description lists a bench package
+(``louise_aqm_tb_config_pkg``) with the same count first among the bench files. Both benches hand that count to the
+model and check it against ``PARAMS``, so two packages that disagree fail the first read of ``PARAMS``. The
+sign-off bench cannot override parameters, so the count reaches the top and the benches only through the design
+description.
 
-=====================  ======  ===============================  ==============================================
-Configuration          Count   Package file                     Sign-off configuration (level)
-=====================  ======  ===============================  ==============================================
-Release 2.0            8       ``rtl/config/aqm_config_p8.sv``  ``louise_aqm_1ghz``
-Derivative             16      ``rtl/config/aqm_config_p16.sv`` ``louise_aqm_p16``
-=====================  ======  ===============================  ==============================================
+=============  ======  ===================================  ===========================  ===================
+Configuration  Count   Design description and RTL package   Bench package                Sign-off level
+=============  ======  ===================================  ===========================  ===================
+Release 2.0    8       ``design.json``, ``aqm_config_p8``   ``louise_aqm_tb_config_p8``  ``louise_aqm_1ghz``
+Derivative     16      ``designs/louise_aqm_p16.json``,     ``louise_aqm_tb_config_p16`` ``louise_aqm_p16``
+                       ``aqm_config_p16``
+=============  ======  ===================================  ===========================  ===================
 
 Make builds release 2.0 by default and the derivative with ``CONFIG=louise_aqm_p16``, each in its own build folder
 and with its own layout settings. Release 2.0's synthesis from the package gives 51,063 cells and 9,859.1 um2 with
@@ -715,7 +719,11 @@ the macros, the figures of run 27's step 2.
 Every part that depends on the count follows it: the register file's profile pages and its refusal of a queue
 profile index of ``NUM_PROFILES`` or more, the four bits of each queue's profile index in both lanes, the lanes'
 48-entry profile selects, the table's 688 clock gates (344 at eight profiles) and its 16 weights, and the read-back
-select of the register file. The first address past the table is 0x2800 at 16 profiles.
+select of the register file. The first address past the table is 0x2800 at 16 profiles, and at eight profiles the
+pages from 0x2400 to 0x27FF are not mapped. The queue profile index is the four-bit field [3:0] in both
+configurations, and the bits above it are ignored before the check (Louise-AQM Interface, section 4.1). At 16
+profiles every value of the field is legal, so no queue profile write is refused and the refusal logic is constant.
+A write of 16 sets index 0 there, as the reference model gives.
 
 15.2 Size
 ---------
@@ -738,9 +746,12 @@ Standard cells              51,063         7,657.6        60,592         9,505.5
 Eight macros                8              2,247.2        8              2,247.2
 ==========================  =============  =============  =============  =============
 
-The eight extra profiles add 9,529 cells and 1,847.9 um2 (24% of release 2.0's cells). The table doubles (2,768
-more entry and weight flops and 344 more gates). Each lane gains 323 um2, one bit more for each of its 256 profile
-indexes and twice the inputs of its profile select. The register file gains 277 um2 in its read-back select.
+The eight extra profiles add 9,529 cells and 1,847.9 um2, 19% more cells and 24% more cell area. The table doubles
+(2,768 more entry and weight flops and 344 more gates). Each lane gains 323 um2, one bit more for each of its 256
+profile indexes and twice the inputs of its profile select. The register file gains 277 um2 in its read-back
+select. The area table gives a register's input logic to the register's unit, so each lane's 48-entry profile
+select counts to the lane, although it is instantiated in the profile table (``aqm_profiles``) and placed in the
+shared region (section 15.4).
 
 The requirements give "about 50,000 cells" for the planned 16 profiles. The measured size at 16 profiles is 60,592
 synthesized cells and, as placed with scan, clock tree, taps, spares and repair, the sign-off count of the first
@@ -757,9 +768,12 @@ in release 2.0, the height is set on a 2.16 um step (rows and the macros' north 
 53.8%).
 
 It does not fit the chip's slot of 168.48 x 129.6 um (21,836 um2). It is 733 um2 (3.4%) larger, 2.81 um wider and
-2.16 um taller. The slot was sized from an eight-profile synthesis, and the eight extra profiles add 1,848 um2 of
-cells, which at 52% need 3,554 um2 more core. In the slot the derivative would start at 53.8%, above the
-requirements' starting utilization. The outline goal joins the locked limits at RTL freeze.
+2.16 um taller. The slot is release 1.0's outline, 2,814 um2 larger than release 2.0's outline of 19,021 um2 after
+release 1.1's area recovery. The eight extra profiles add 1,848 um2 of cells, which at 52% need 3,554 um2 more core,
+about 740 um2 more than that margin before the outline is set on its steps. In the slot the derivative would start
+at 53.8%, above the requirements' starting utilization, and fewer profiles is not what the derivative is for (at
+52% the slot would hold about 14, estimated from the mean area of a profile, not synthesized). The derivative therefore keeps its 52% outline, and the chip's slot must grow to
+171.288 x 131.76 um. The outline goal joins the locked limits at RTL freeze.
 
 15.4 Floorplan
 --------------
@@ -780,7 +794,9 @@ Lane B          138.996 to 171.288 32.292     1,473.9          Lane B logic besi
 
 Both lanes read the profile table in every cycle and the register file writes it only on a configuration write,
 so the table belongs between the lanes, at equal distance from both. It stays in the shared region with no fence
-of its own. Placement puts it in the north half of that region (y above 65 um), beside the register file, whose
+of its own. The lanes' 48-entry selects are part of the table's unit, so they sit beside the entries, and one
+114-bit entry a lane crosses to the lane in place of 48. The regions are sized by this hierarchy, which is why their
+cell areas differ from the area table of section 15.2 by one select a lane. Placement puts it in the north half of that region (y above 65 um), beside the register file, whose
 read-back select also takes every entry, and its 48-entry selects then reach each lane's stage-2 registers. The
 profile read stage keeps 123.9 ps of slack at placement, so nothing is gained by pulling the table south.
 
@@ -811,8 +827,10 @@ Overflow in table bins (tracks)     0                    30
 
 The table's bins are no denser than release 2.0's on average, but 30 of the 42 tracks of overflow lie in them,
 along the table's south edge (y = 75.6 to 97.2 um), where its selects leave for the lanes and the register file.
-Every overflowing gcell still has free tracks inside the share that the global route keeps back (25% a layer), as
-in release 2.0, whose 19 tracks routed clean. The detailed route of the first full pass is the test.
+Every overflowing gcell still has free tracks inside the share that the global route keeps back (25% a layer), but
+release 2.0's clean route says nothing about a concentration along one edge. The detailed route of the first full
+pass is the test (run 34 routed it with no violation). Should it fail there, the table's region gets a lower
+placement density first.
 
 15.5 Stage budget
 -----------------
@@ -838,8 +856,11 @@ Whole block                   +23.2         +15.0
 ============================  ============  ============
 
 No stage is below -50 ps, so no stage is restructured. The three profile stages move by -12.9 to +30.0 ps, within the
-spread of two syntheses of nearly the same RTL (section 14.1), and the worst stage is again XOFF, which does not
-depend on the count.
+spread of two syntheses of nearly the same RTL (section 14.1). The worst stage is now XOFF, where release 2.0's was
+the WRED stage. XOFF and loop 2, whose logic takes both lanes' updates and does not depend on the count, lose 10.2
+and 6.9 ps, the cost of an outline 14 um wider between the lanes. The register file and AXI stage ends in both
+builds at ``arready`` on the fan-out of the core reset and initialization, whose buffering differs between the two
+syntheses, so its 210.9 ps are no gain of the table.
 
 15.6 Clock tree
 ---------------

@@ -55,7 +55,8 @@ to_ns    = "workload_end_ns"
 # does not.
 [[extra_bench]]
 top      = "louise_aqm_directed_tb"
-files    = ["model/fakeregfile_128x64.sv", "model/aqm_model_pkg.sv", "tests/louise_aqm_directed_tb.sv"]
+files    = ["tb/config/louise_aqm_tb_config_p16.sv", "model/fakeregfile_128x64.sv", "model/aqm_model_pkg.sv",
+            "tests/louise_aqm_directed_tb.sv"]
 plusargs = ["+test=group_borrow", "+test=group_limit", "+test=strobes", "+test=profile_reset",
             "+test=capture_gates"]
 
