@@ -15,11 +15,14 @@ ifeq ($(CONFIG),louise_aqm)
 DESIGN_JSON    ?= design.json
 SIGNOFF_CONFIG ?= signoff/louise_aqm_1ghz.toml
 DIRECTED_DIR   ?= build/directed
+SIGNOFF_OUT    ?= build/signoff/ci
+PICTURE_PNG    ?= doc/pictures/placement.png
 else
 DESIGN_JSON    ?= designs/$(CONFIG).json
 SIGNOFF_CONFIG ?= signoff/$(CONFIG).toml
 DIRECTED_DIR   ?= build/$(CONFIG)/directed
 SIGNOFF_OUT    ?= build/signoff/ci_$(CONFIG)
+PICTURE_PNG    ?= doc/pictures/placement_$(subst louise_aqm_,,$(CONFIG)).png
 endif
 SDC         ?= constraints/func.sdc
 BUILD       ?= build/$(CONFIG)
@@ -245,7 +248,7 @@ picture:
 	@mkdir -p doc/pictures
 	$(PYTHON_EXE) scripts/placement_picture.py \
 	  $(foreach tag,$(CELL_TAGS),--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
-	  --lef $(PLATFORM)/lef/fakeregfile_128x64.lef $(PICTURE_DEF) doc/pictures/placement.png
+	  --lef $(PLATFORM)/lef/fakeregfile_128x64.lef $(PICTURE_DEF) $(PICTURE_PNG)
 
 # ----- checks ---------------------------------------------------------------
 CHECK_LAYOUT ?= $(LAYOUT)
@@ -369,7 +372,7 @@ ci-flow: $(BUILD)/05_global_place.odb check-floorplan
 	@grep '^ci' $(BUILD)/ci_checks.log
 
 # ----- equivalence ----------------------------------------------------------
-.PHONY: equiv ci ci-steps ci-function ci-early
+.PHONY: equiv ci ci-steps ci-release ci-function ci-early
 
 # The placed netlist against the RTL in functional mode: scan held off, and the
 # stitched scan outputs compared in neither design
@@ -500,11 +503,17 @@ directed-mutants:
 	test $$status -eq 0 && echo "directed-mutants: PASS, $(words $(DIRECTED_PATCHES)) mutants caught"
 
 # ----- continuous integration -----------------------------------------------
-# Steps run in this order and stop at the first failure. Each sign-off subset
-# keeps its own folder under SIGNOFF_OUT.
+# Every step runs on the derivative; release 2.0's configuration gets its lock,
+# design and bench. Steps run in this order and stop at the first failure.
+# Each sign-off subset keeps its own folder under SIGNOFF_OUT.
 SIGNOFF        ?= signoff
+CI_CONFIG      ?= louise_aqm_p16
 CI_FUNCTION    ?= lock,design,bench,mutants,coverage,faults
-CI_STEPS       := ci-function directed directed-mutants ci-flow equiv ci-early check-floorplan
+CI_RELEASE     ?= lock,design,bench
+CI_STEPS       := ci-release ci-function directed directed-mutants ci-flow equiv ci-early check-floorplan
+
+ci-release:
+	$(SIGNOFF) run signoff/louise_aqm_1ghz.toml --only $(CI_RELEASE) -j $(THREADS) --out build/signoff/ci_release
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(THREADS) --out $(SIGNOFF_OUT)/function
@@ -515,7 +524,7 @@ ci-early: $(BUILD)/06_detail_place.def
 ci:
 	@for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step; status=$$?; \
+	  $(MAKE) --no-print-directory CONFIG=$(CI_CONFIG) $$step; status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  if [ $$status -eq 0 ]; then echo "ci step $$step passed in $$seconds s"; \
 	  else echo "ci step $$step failed in $$seconds s"; exit 1; fi; \
@@ -541,7 +550,7 @@ signoff: eco views
 # One subset at a time, and nothing else heavy beside it
 comma              := ,
 LAYOUT_ONLY        ?= slack,electrical
-LAYOUT_SIGNOFF_OUT ?= build/signoff-$(subst $(comma),-,$(LAYOUT_ONLY))
+LAYOUT_SIGNOFF_OUT ?= build/signoff-$(subst $(comma),-,$(LAYOUT_ONLY))$(if $(filter-out louise_aqm,$(CONFIG)),-$(CONFIG))
 signoff-layout: $(LAYOUT).odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(LAYOUT_ONLY) -j $(THREADS) --out $(LAYOUT_SIGNOFF_OUT)
 
