@@ -376,7 +376,7 @@ Pool overshoot                   360 cells   Ten admitted packets of 36 cells no
 XOFF reaction in the block       7 edges     Charge at edge 7 of the request, XOFF state at edge 8
 ===============================  ==========  =============================================================
 
-``NUM_PROFILES`` is 8. The first synthesis measured 81,587 cells at 16 profiles and 69,141 at 8, against the plan's
+``NUM_PROFILES`` is 8 in releases 1.0 to 2.0 and 16 in the derivative (section 15). The first synthesis measured 81,587 cells at 16 profiles and 69,141 at 8, against the plan's
 50,000, because ingress accounting came to 28,500 cells and the table to 1,560 cells a profile. Eight is the
 value nearest the plan and the lowest that the requirements accept (Louise-AQM Runs, run 01). Release 1.1 takes
 the same function in 50,274 cells and 7,589 um2 at synthesis, against 69,466 cells and 9,062 um2 for release 1.0,
@@ -460,7 +460,12 @@ Run                                            Covers
                                                ``AVG_RESTART`` written under full traffic on both lanes and the
                                                request from which each write takes effect
 ``+test=config``                               Register map, strobes, SLVERR cases, ``CONTROL``, profile, pool and
-                                               alpha changes while packets are buffered, every counter back to zero
+                                               alpha changes while packets are buffered, every counter back to zero,
+                                               then at the configured count: queue profile indexes at and above
+                                               the count on both lanes, every profile and color in decisions on
+                                               both lanes (admit, mark and WRED drop each), every table word with
+                                               half its strobes in both address orders, and the page past the
+                                               table
 ``+test=core_reset``                           Core reset in mid-traffic, stray dequeues, a pool shrunk below its
                                                usage, a reset with a full buffer, resets of one and two reset edges
                                                under marked and headroom traffic
@@ -494,9 +499,10 @@ Run                                            Covers
                                                counts read back
 ``+test=group_limit``                          All 64 groups at one headroom count, and for each bit of
                                                ``HDRM_GROUP_LIMIT`` a limit that admits only with that bit
-``+test=strobes``                              All 16 byte-strobe patterns on every configuration word, one
-                                               profile, one weight and one queue profile index, with read-back, and
-                                               an XOFF held through a partial write of ``XOFF_HYSTERESIS``
+``+test=strobes``                              All 16 byte-strobe patterns on every configuration word, the
+                                               entries and weights of profile 5 and of the last profile, and one
+                                               queue profile index of each lane, with read-back, and an XOFF held
+                                               through a partial write of ``XOFF_HYSTERESIS``
 ``+test=profile_reset``                        The profile table read back after core resets of three to six
                                                cycles, then decisions at thresholds with bit 16 set
 ``+test=capture_gates``                        A written word held on the table's write bus through five edges of

@@ -15,7 +15,7 @@ package louise_aqm_tb_pkg;
     // ========================================================================
 
     localparam int LATENCY      = 6;
-    localparam int PROFILES     = 8;      // NUM_PROFILES of the DUT as instantiated
+    localparam int PROFILES     = louise_aqm_tb_config_pkg::NUM_PROFILES;
     localparam int MAX_OPS      = 8192;
     localparam int FULL_SCALE   = 131071;
 
@@ -158,6 +158,10 @@ package louise_aqm_tb_pkg;
     int          probe_reason [2][256];
     bit          probe_mark [2][256];
     bit          probe_lossless [2][256];
+
+    // outcomes seen per lane, queue and color in the profile walk
+    bit          walk_record;
+    int          walk_outcome [2][256][4];
 
     // headroom shadow for the XOFF rule
     int          hdrm_shadow [64];
@@ -441,6 +445,8 @@ package louise_aqm_tb_pkg;
         probe_mark[l][q.queue]     = r.mark;
         probe_lossless[l][q.queue] = q.lossless;
       end
+      if (walk_record)
+        walk_outcome[l][q.queue][q.color] |= !r.admit ? ((r.reason == R_WRED) ? 4 : 8) : r.mark ? 2 : 1;
 
       if (r.admit) begin
         deq_t packet = '{valid: 1'b1, queue: q.queue, port: q.port, lossless: q.lossless, pg: q.pg,
@@ -1133,9 +1139,12 @@ package louise_aqm_tb_pkg;
       logic [15:0] bases [$] = '{16'h0000, 16'h0004, 16'h0008, 16'h000C, 16'h0010, 16'h001C, 16'h0020, 16'h0024,
                                  16'h0028, 16'h002C, 16'h0030, 16'h0100, 16'h010C, 16'h0110, 16'h0200, 16'h02FC,
                                  16'h0300, 16'h03FC, 16'h0400, 16'h047C, 16'h0500, 16'h0504, 16'h1000, 16'h13FC,
-                                 16'h1400, 16'h17FC, 16'h2000, 16'h2014, 16'h2020, 16'h2054, 16'h2060, 16'h2380,
-                                 16'h23D4, 16'h23E0};
+                                 16'h1400, 16'h17FC, 16'h2000, 16'h2014, 16'h2020, 16'h2054, 16'h2060};
       bit seen [logic [15:0]];
+      logic [15:0] last = A_PROFILE + 16'((PROFILES - 1) * 'h80);
+      bases.push_back(last);
+      bases.push_back(last + 16'h0054);
+      bases.push_back(last + 16'h0060);
       foreach (bases[i])
         for (int b = 2; b < 16; b++) begin
           logic [15:0] word = bases[i] ^ (16'd1 << b);
@@ -1675,8 +1684,8 @@ package louise_aqm_tb_pkg;
       expect_read(entry_address(PROFILES - 1, 2, 'h0C), 'h1FFFF);
       expect_read(entry_address(PROFILES - 1, 2, 'h14), 0);
       wr(A_QUEUE_PROFILE_A + 16'h0010, PROFILES - 1);
-      expect_write_resp(A_QUEUE_PROFILE_A + 16'h0010, PROFILES, SLVERR);
-      expect_read(A_QUEUE_PROFILE_A + 16'h0010, PROFILES - 1);
+      expect_write_resp(A_QUEUE_PROFILE_A + 16'h0010, PROFILES, index_resp(PROFILES));
+      expect_read(A_QUEUE_PROFILE_A + 16'h0010, (index_resp(PROFILES) == OKAY) ? PROFILES & 'hF : PROFILES - 1);
       wr(A_QUEUE_PROFILE_A + 16'h0010, 0);
 
       // byte strobes and unused bits
@@ -1740,6 +1749,129 @@ package louise_aqm_tb_pkg;
       end
       set_shared(3000, 400, 4, 0, 100, 1);
       run(200);
+      drain_and_check();
+
+      // limits and table at the profile count
+      index_limits();
+      profile_walk();
+      table_strobes();
+    endtask
+
+    // ========================================================================
+    // Profile count
+    // ========================================================================
+
+    // The queue profile register keeps bits 3 to 0 and refuses an index of
+    // NUM_PROFILES or more in them. At 16 profiles no index is refused, and a
+    // write of 16 stores index 0 because bit 4 is not a register bit.
+    function int index_resp(int value);
+      return ((value & 'hF) >= PROFILES) ? SLVERR : OKAY;
+    endfunction
+
+    task index_limits();
+      int values [6] = '{PROFILES - 1, PROFILES, 15, 'h10 | (PROFILES - 1), 'hFFFFFFF0, PROFILES - 1};
+      int queues [3] = '{8'h00, 8'h7E, 8'hFF};
+
+      for (int l = 0; l < 2; l++)
+        foreach (queues[i]) begin
+          logic [15:0] addr = ((l == 0) ? A_QUEUE_PROFILE_A : A_QUEUE_PROFILE_B) + 16'(4 * queues[i]);
+          int          held = model.queue_profile[l][queues[i]];
+          foreach (values[k]) begin
+            expect_write_resp(addr, values[k], index_resp(values[k]));
+            if (index_resp(values[k]) == OKAY) held = values[k] & 'hF;
+            expect_read(addr, held);
+          end
+          wr(addr, 0);
+        end
+    endtask
+
+    // Every mapped word of the table is written twice with the complement of
+    // what it holds, first bytes 0 and 2 in descending order, then bytes 1 and
+    // 3 in ascending order, and the table is read back after each pass. Every
+    // bit of every gated byte group is thus loaded once and held against new
+    // data once, and a write that also reaches another word shows in one of
+    // the two orders. The page past the table is written between the passes
+    // and must change nothing.
+    task table_strobes();
+      logic [15:0] words [$];
+      logic [15:0] past = A_PROFILE + 16'(PROFILES * 'h80);
+
+      for (int p = 0; p < PROFILES; p++) begin
+        for (int c = 0; c < 3; c++)
+          for (int w = 0; w < 6; w++) words.push_back(entry_address(p, c, 4 * w));
+        words.push_back(A_PROFILE + 16'(p * 'h80 + 'h60));
+      end
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int n = 0; n < words.size(); n++) begin
+          int i = (pass == 0) ? words.size() - 1 - n : n;
+          void'(axi_push(1, words[i], ~model.read_register(words[i]), (pass == 0) ? 4'b0101 : 4'b1010));
+          if (write_queue.size() > 256) axi_settle();
+        end
+        axi_settle();
+        read_words(words);
+        if (pass == 0) begin
+          expect_read(A_PARAMS, PROFILES);
+          for (int i = 0; i < 32; i++) begin
+            expect_write_resp(past + 16'(4 * i), 32'h5A5A0000 | i, SLVERR);
+            expect_read(past + 16'(4 * i), 0, SLVERR);
+          end
+        end
+      end
+    endtask
+
+    // ========================================================================
+    // Every profile in decisions on both lanes
+    // ========================================================================
+
+    // Each profile has its own queue on each lane (lane B counts down from
+    // queue 239), and the requests cycle through the colors, lane B sending
+    // red as color 3. The mark and drop limits act on the average alone, and
+    // for each color they differ from profile to profile. The weight is p mod
+    // 3. One-cell lossy requests climb every queue until all colors drop, so
+    // each color of each profile must show plain admits, marked admits and
+    // WRED drops.
+    task profile_walk();
+      int queue_of [2][16];
+
+      for (int l = 0; l < 2; l++) manual[l] = 1;
+      for (int k = 0; k < 4; k++) set_pool(k, FULL_SCALE);
+      set_shared(0, 0, 0, 0, 0, 0);
+      for (int p = 0; p < PROFILES; p++) begin
+        queue_of[0][p] = 8'h10 + p;
+        queue_of[1][p] = 8'hEF - p;
+        for (int c = 0; c < 3; c++) begin
+          wr(entry_address(p, c, 'h04), 2 + p + 2 * c);
+          wr(entry_address(p, c, 'h0C), 8 + p + 2 * c);
+          wr(entry_address(p, c, 'h10), 0);
+          set_entry_control(p, c, 0, 0, 0, (p + c) % 4);
+        end
+        set_weight(p, p % 3);
+        for (int l = 0; l < 2; l++) set_queue_profile(l, queue_of[l][p], p);
+      end
+      run(4);
+
+      foreach (walk_outcome[l, q, c]) walk_outcome[l][q][c] = 0;
+      walk_record = 1;
+      for (int step = 0; step < 20; step++)
+        for (int c = 0; c < 3; c++)
+          for (int p = 0; p < PROFILES; p++) begin
+            for (int l = 0; l < 2; l++)
+              put_req(l, queue_of[l][p], 1, NO_EXPECT, 0, p, 0, (l == 1 && c == 2) ? 3 : c);
+            tick();
+          end
+      run(LATENCY + 2);
+      walk_record = 0;
+
+      for (int l = 0; l < 2; l++)
+        for (int p = 0; p < PROFILES; p++)
+          for (int c = 0; c < 3; c++) begin
+            int color   = (l == 1 && c == 2) ? 3 : c;
+            int outcome = walk_outcome[l][queue_of[l][p]][color];
+            if (outcome != 7)
+              fail($sformatf("profile walk: lane %s profile %0d color %0d outcomes 0x%0h, not admit, mark and WRED",
+                             lane_name(l), p, color, outcome));
+          end
+      for (int l = 0; l < 2; l++) manual[l] = 0;
       drain_and_check();
     endtask
 
@@ -2708,6 +2840,7 @@ package louise_aqm_tb_pkg;
       end
       foreach (occ[l, q]) occ[l][q] = 0;
       probe_record  = 0;
+      walk_record   = 0;
       foreach (probe_seen[l, q]) probe_seen[l][q] = 0;
       for (int l = 0; l < 2; l++) begin
         req_drv[l] = '0;

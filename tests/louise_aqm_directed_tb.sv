@@ -13,9 +13,9 @@ module louise_aqm_directed_tb;
   // ==========================================================================
 
   localparam int LATENCY    = 6;
-  localparam int PROFILES   = 8;
+  localparam int PROFILES   = louise_aqm_tb_config_pkg::NUM_PROFILES;
   localparam int FULL_SCALE = 131071;
-  localparam int MAX_CYCLES = 20000;
+  localparam int MAX_CYCLES = 12000 + 1000 * PROFILES;
   localparam int WAIT_LIMIT = 400;
 
   localparam int R_NONE     = 0;
@@ -655,7 +655,8 @@ module louise_aqm_directed_tb;
 
   // Each word is written in full, then with every strobe pattern, and read
   // back after each write. The model merges the bytes. A queue profile index
-  // keeps one first value, because most others are refused.
+  // keeps one first value, because an index of NUM_PROFILES or more is
+  // refused.
   task automatic strobe_sweep(logic [15:0] addr, logic [31:0] first, logic [31:0] second, bit vary = 1);
     for (int strobe = 0; strobe < 16; strobe++) begin
       wr(addr, vary ? first ^ (32'h01010101 * strobe) : first);
@@ -715,7 +716,11 @@ module louise_aqm_directed_tb;
     strobe_sweep(A_CONTROL, 32'hE15A3C97, 32'h1EA5C368);
     for (int w = 0; w < 6; w++) strobe_sweep(entry_address(5, 2, w), 32'h5A3C96E1 << w, 32'hA5C3691E >> w);
     strobe_sweep(weight_address(5), 32'h3C5AE196, 32'hC3A51E69);
+    for (int w = 0; w < 6; w++)
+      strobe_sweep(entry_address(PROFILES - 1, 1, w), 32'h96E15A3C >> w, 32'h691EA5C3 << w);
+    strobe_sweep(weight_address(PROFILES - 1), 32'hE1963C5A, 32'h1E69C3A5);
     strobe_sweep(A_QUEUE_PROFILE_B + 16'(4 * 200), 32'h00000006, 32'hC3B2A103, 0);
+    strobe_sweep(A_QUEUE_PROFILE_A + 16'(4 * 55), PROFILES - 1, 32'hF0E1D200 | (PROFILES / 2 + 1), 0);
     core_reset(3);
     hysteresis_kept();
   endtask
