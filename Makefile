@@ -26,7 +26,9 @@ PICTURE_PNG    ?= doc/pictures/placement_$(subst louise_aqm_,,$(CONFIG)).png
 endif
 SDC         ?= constraints/func.sdc
 BUILD       ?= build/$(CONFIG)
-BLOCK_DIR   ?= flow/$(CONFIG)
+# Set, not defaulted: it is exported, so a make started by another one would
+# otherwise keep the caller's settings under another CONFIG
+BLOCK_DIR   := flow/$(CONFIG)
 LIB         := flow/lib
 PLATFORM    := $(FLOW_HOME)/platforms/asap7
 PYTHON      ?= python3
