@@ -424,12 +424,12 @@ unit-proof:
 # Each mutant that survives the locked bench is applied to a copy of the RTL
 # and the unit that holds it is proved to give the same outputs, scan held
 # off. The spoiled copy of mutant 17 of --seed 1 changes an output and must
-# be found different. One verdict line per mutant.
+# be found different. One verdict line per mutant; MUTANT_NAMES picks some.
 MUTANT_TABLE ?= tests/mutants/proofs/proofs.txt
 MUTANT_DIR   ?= $(BUILD)/mutant_proof
 .PHONY: mutant-proof
 mutant-proof:
-	$(MUTANT_PROOF) $(MUTANT_TABLE) $(MUTANT_DIR)
+	$(MUTANT_PROOF) $(MUTANT_TABLE) $(MUTANT_DIR) $(MUTANT_NAMES)
 
 # ----- four-state reset check -----------------------------------------------
 # No control output may be unknown once both resets have acted

@@ -401,3 +401,30 @@ no port path starts or ends at a macro. At its clock root the chip sees the regi
 175.9 to 203.4 ps after the ``clk`` pin at SS, 132.2 to 152.1 ps at TT and 108.6 to 124.0 ps at FF, and the
 ``aclk`` gate, whose enable is ``s_axi_aclken``, at 89.1 ps at SS (Louise-AQM Specification, section 14.5). The
 timing views carry these arrivals in their arcs.
+
+18. The 16-profile derivative
+=============================
+
+The derivative carries all 16 profiles of the shared profile table and is otherwise release 2.0 at the ports,
+pins, registers, clocks, modes and budgets of section 17. ``PARAMS`` reads 16, the table's pages run from 0x2000 to
+0x27FF, and every value of a queue's four-bit profile index is legal, so no queue profile write is refused. It is
+not released: the figures below are its first full pass (Louise-AQM Runs, run 34), on which the sign-off command's
+layout, timing and rule checks and the project's checks passed, views included.
+
+=============================  ===============================  ===============================
+Item                           Release 2.0                      Derivative (run 34)
+=============================  ===============================  ===============================
+Outline                        157.248 x 120.96 um              171.288 x 131.76 um
+Reserved M7 tracks             615                              670
+clk insertion, skew at SS      210.3 ps, 57.1 ps                265.1 ps, 64.6 ps
+aclk insertion, skew at SS     203.4 ps, 9.9 ps                 245.0 ps, 4.8 ps
+Power at TT (workload)         100.0 mW                         102.1 mW
+IR drop, worst rail            1.08%                            1.07%
+Registers, scan flops          9,552, 9,636 in 8 chains         12,834, 12,918 in 8 chains
+=============================  ===============================  ===============================
+
+The outline is the derivative's own at 52% and does not fit the block's slot of 168.48 x 129.6 um: it is 2.81 um
+wider, 2.16 um taller and 733 um2 larger (Louise-AQM Specification, section 15.3). The chip's floorplan must grow
+the slot to 171.288 x 131.76 um before the derivative can replace release 2.0. The keep-out stays at one third of
+the width and half the height, so it moves with the outline to x = 51.096 to 63.096 um and y = 59.88 to 71.88 um,
+and the pins keep their sides, layers and bands at mid-height of their edges.

@@ -876,3 +876,23 @@ the trial's tree has 1,101 leaf buffers and seven levels against 541 and six. In
 global route, its latest sink (a table flop) is clocked at 268.7 ps against 209.5 ps for release 2.0 from the same
 flow, within the 350 ps limit. The rise moves the mean arrival that the port budgets count from (section 14.1), so
 the ``s_axi_aclken`` path into the ``aclk`` gate is the first port path to watch at sign-off.
+
+15.7 First full pass
+--------------------
+
+The derivative was laid out on this plan without a change of setting between the trial and the routed layout
+(Louise-AQM Runs, run 34). The detailed route ended with no violation, so the trial's overflow at the table's
+south edge did not carry into the routed layout. At sign-off the worst setup path at SS is ``s_axi_aclken`` into
+the ``aclk`` gate at +15.2 ps (release 2.0: +22.1 ps), as section 15.6 expected, and the worst FF hold +7.1 ps. The
+project's clock check gives ``clk`` 265.1 ps of insertion and 64.6 ps of skew at SS with late arrivals (earliest
+sink lane A's macro ``u_qs_odd`` at 200.4 ps, latest a table flop), and ``aclk`` 245.0 ps and 4.8 ps, against
+limits of 350, 420 and 80 ps. The SLVT share is 11.2%, the static drop 1.07% on the worse rail and the routed
+utilization 60.8%.
+
+15.8 RTL freeze
+---------------
+
+The derivative's RTL is frozen at the state of this section: the RTL of release 2.0 with the configuration package
+of 16 profiles, on the outline of 171.288 x 131.76 um (22,569 um2) at 52.1% utilization by synthesis (cells and
+macros over the core, padding not counted). A later change of the RTL needs a reason from a report, a review or a
+failing test. The outline goal joins the derivative's locked limits with the freeze.

@@ -13,7 +13,9 @@ table. From run 02 on, hold is the worse of SS and FF, and timing is on estimate
 extracted wires after it. Run 03's timing is from its global route, since extraction refused the layout.
 Overflow counts gcell edges over the adjusted capacity, each with free tracks left, and DRC counts the router's
 markers. Runs 08 to 12 share one layout: run 10's figures are the flow's own, and those of runs 08, 09, 11 and 12
-the sign-off command's. Runs 15 to 17 share release 1.1's layout, runs 18, 20 and 22 share release 1.2's, and runs 28 to 30 and 32 share release 2.0's (run 32 rebuilt it with an equal DEF). Run 23's figures are the metal-only stage's own, run 24's release 1.2.1's at sign-off. Runs 07 and 19 changed the testbench alone, and run 31 added a directed testbench beside it. Run 13 counts the synthesized netlist, and its area is that of the standard
+the sign-off command's. Runs 15 to 17 share release 1.1's layout, runs 18, 20 and 22 share release 1.2's, and runs 28 to 30 and 32 share release 2.0's (run 32 rebuilt it with an equal DEF). Runs 33 and 34 are the
+16-profile derivative: run 33's figures are its global route's, from the flow, and run 34 routed the same
+placement, with the sign-off command's figures. Run 23's figures are the metal-only stage's own, run 24's release 1.2.1's at sign-off. Runs 07 and 19 changed the testbench alone, and run 31 added a directed testbench beside it. Run 13 counts the synthesized netlist, and its area is that of the standard
 cells. The Cells column counts the layout's instances without fill, taps and macros included.
 
 =====  ========  ==================  ===========  ========  ========  ========  ========  =====  ===========  ======================
@@ -51,4 +53,7 @@ Run    Commit    Stage reached       Cells        WNS ps    TNS ps    Hold ps   
 30     f361165   DRC, 19 draws       60,068       n/a       n/a       n/a       n/a       0      19,021 die   30-drc-windows-2.0.rst
 31     fc0263d   bench and mutants   n/a          n/a       n/a       n/a       n/a       n/a    n/a          31-directed-bench.rst
 32     923843c   rebuild, DRC seed   60,068       n/a       n/a       n/a       n/a       0      19,021 die   32-rebuild-2.0.rst
+33     1a03ed4   trial, 16 profiles  72,698       +13.7     0         +6.3 FF   42 edges  n/a    22,569 die   33-trial-p16.rst
+34     cece933   sign-off, 16 prof.  72,698       +15.2     0         +7.1 FF   42 edges  0      22,569 die   34-first-pass-p16.rst
+35     88b0d6d   bench and mutants   n/a          n/a       n/a       n/a       n/a       n/a    n/a          35-bench-p16.rst
 =====  ========  ==================  ===========  ========  ========  ========  ========  =====  ===========  ======================

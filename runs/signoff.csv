@@ -53,3 +53,21 @@ louise_aqm_eco,setup_slack_ns,0.037197
 louise_aqm_eco,synth_cells,50797
 louise_aqm_eco,timed_endpoints,40269
 louise_aqm_eco,wire_length_um,521465
+louise_aqm_p16,bench_cycles,6474
+louise_aqm_p16,bench_decisions_per_cycle,2
+louise_aqm_p16,bench_max_latency_cycles,6
+louise_aqm_p16,bench_workload_end_ns,4664
+louise_aqm_p16,bench_workload_start_ns,1664
+louise_aqm_p16,cell_area_um2,11371.7
+louise_aqm_p16,core_area_um2,22568.9
+louise_aqm_p16,die_area_um2,22568.9
+louise_aqm_p16,excepted_endpoints,4
+louise_aqm_p16,exceptions,8
+louise_aqm_p16,hold_slack_ns,0.007082
+louise_aqm_p16,max_delays_ns,11
+louise_aqm_p16,period_ns,1
+louise_aqm_p16,power_mw,102.086
+louise_aqm_p16,setup_slack_ns,0.01523
+louise_aqm_p16,synth_cells,60584
+louise_aqm_p16,timed_endpoints,53647
+louise_aqm_p16,wire_length_um,693585
