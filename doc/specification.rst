@@ -760,8 +760,8 @@ select counts to the lane, although it is instantiated in the profile table (``a
 shared region (section 15.4).
 
 The requirements give "about 50,000 cells" for the planned 16 profiles. The measured size at 16 profiles is 60,592
-synthesized cells and, as placed with scan, clock tree, taps, spares and repair, the sign-off count of the first
-full pass (run 34). The planned size of the derivative is corrected to these figures. No function is padded or cut
+synthesized cells and, as placed with scan, clock tree, taps, spares and repair, 69,388 cells in the sign-off's
+count of the first full pass (run 34). The planned size of the derivative is corrected to these figures. No function is padded or cut
 to meet the old estimate.
 
 15.3 Outline
@@ -880,8 +880,8 @@ the ``s_axi_aclken`` path into the ``aclk`` gate is the first port path to watch
 15.7 First full pass
 --------------------
 
-The derivative was laid out on this plan without a change of setting between the trial and the routed layout
-(Louise-AQM Runs, run 34). The detailed route ended with no violation, so the trial's overflow at the table's
+The derivative was laid out on this plan without a change of setting between the trial and the routed layout,
+and the sign-off command passed every check in both modes on it (Louise-AQM Runs, run 34). The detailed route ended with no violation, so the trial's overflow at the table's
 south edge did not carry into the routed layout. At sign-off the worst setup path at SS is ``s_axi_aclken`` into
 the ``aclk`` gate at +15.2 ps (release 2.0: +22.1 ps), as section 15.6 expected, and the worst FF hold +7.1 ps. The
 project's clock check gives ``clk`` 265.1 ps of insertion and 64.6 ps of skew at SS with late arrivals (earliest

@@ -85,9 +85,30 @@ row in signoff/pending. The record check had no row of the derivative to compare
 release faults (the four planted layouts) run only with ``--release`` and were not run, and no outline goal of the
 derivative is locked yet, so this pass signs off the checks that its limits hold today.
 
-4. Not run and not judged
+4. Corners, clock levels and spoiled layouts
+============================================
+
+After the sign-off, ``make clock-corners``, ``make clock-sinks``, ``make check-spoiled`` and
+``make check-views-spoiled`` ran on the same layout with two threads (``CONFIG=louise_aqm_p16``). The clock check
+passes at every corner:
+
+==========  ==========================  ==========================
+Corner      clk insertion, skew (ps)    aclk insertion, skew (ps)
+==========  ==========================  ==========================
+SS          265.1, 64.6                 245.0, 4.8
+TT          199.2, 47.2                 184.7, 4.1
+FF          163.0, 37.9                 151.1, 3.7
+==========  ==========================  ==========================
+
+As in release 2.0 the eight macros hang one level ahead of their registers (200.4 to 209.5 ps at SS against 225.0 to
+265.1 ps for the registers), and the latest sinks are the table's gated flops at the seventh level. A parent sees
+the registers behind the ports at 232.1 to 245.7 ps at SS and the ``aclk`` gate at 136.9 ps (release 2.0: 175.9 to
+203.4 ps and 89.1 ps). Every spoiled layout was caught by its check (seven of seven, each with the line that names
+its fault), and every spoiled view by the view check (four of four).
+
+5. Not run and not judged
 =========================
 
 The DRC check judges 42 windows a run; which windows this GDS drew was not read. The typical-only Liberty of the
-macros makes every figure through them an estimate, as in release 2.0. ``make clock-corners`` and
-``make clock-sinks`` were not run on this layout, nor the spoiled-layout and spoiled-view cases.
+macros makes every figure through them an estimate, as in release 2.0. The release runs, the DRC draws of other
+seeds and the metal-only change's checks were not run on this layout.

@@ -130,3 +130,23 @@ Coverage is 100% of lines (724) and of branches (194) by the main testbench alon
 entry), whose patches in tests/mutants/proofs apply unchanged. ``make mutant-proof`` with the table's new rows at
 ``NUM_PROFILES=16`` proves them at 16 profiles as at 8 (section 6). A release counts the main testbench alone,
 which catches 27, 28 and 29 of 30 in the three seeded draws and 30 of 30 in the default one.
+
+6. Survivors proved at 16 profiles
+==================================
+
+``make mutant-proof MUTANT_NAMES="seed1_25:p16 seed1_control99:p16 seed2_18:p16 seed3_11:p16" THREADS=3`` applied
+each survivor's patch to a copy of the RTL and proved its unit at ``NUM_PROFILES=16`` (65 minutes, beside other
+runs), with the methods of release 2.0's rows (run 31):
+
+.. code-block:: text
+
+   mutant-proof: seed1_25:p16 PROVED (cone of aqm_shared.sv to init_done, equivalence tool both ways; whole aqm_shared undecided)
+   mutant-proof: seed1_control99:p16 PROVED (aqm_lane from any common start, k-induction with Yosys and ABC standing in; equivalence tool undecided)
+   mutant-proof: seed2_18:p16 PROVED (aqm_lane from any common start, k-induction with Yosys and ABC standing in; equivalence tool undecided)
+   mutant-proof: seed3_11:p16 PROVED (aqm_lane from any common start, k-induction with Yosys and ABC standing in; equivalence tool undecided)
+   mutant-proof: every mutant as expected
+
+The inductions held over two frames in 398 to 428 s each, on 122 registers of the lane with 10 or 11 relaxed. As at
+eight profiles, the proofs are on units and not on the block, the cone proof of ``--seed 1`` #24 starts from a reset,
+and the sign-off's mutant check does not use them, so the four stay survivors in its draws. Only the derivative's
+rows were run; release 2.0's rows were not run again.

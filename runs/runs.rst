@@ -56,4 +56,5 @@ Run    Commit    Stage reached       Cells        WNS ps    TNS ps    Hold ps   
 33     1a03ed4   trial, 16 profiles  72,698       +13.7     0         +6.3 FF   42 edges  n/a    22,569 die   33-trial-p16.rst
 34     cece933   sign-off, 16 prof.  72,698       +15.2     0         +7.1 FF   42 edges  0      22,569 die   34-first-pass-p16.rst
 35     88b0d6d   bench and mutants   n/a          n/a       n/a       n/a       n/a       n/a    n/a          35-bench-p16.rst
+36     3683be3   rebuild 2.0, CI     60,068       n/a       n/a       n/a       n/a       n/a    19,021 die   36-rebuild-ci-p16.rst
 =====  ========  ==================  ===========  ========  ========  ========  ========  =====  ===========  ======================

@@ -156,13 +156,15 @@ Open items and known weaknesses of the 16-profile derivative:
   masks the written value to it before the check, so a write of 16 sets index 0 with OKAY, which the testbench
   checks (run 35, section 4). Refusing 16 would need a wider field in the interface and the model.
 - The same four mutants survive its draws with both benches as release 2.0's: `--seed 1` #24 and control #98,
-  `--seed 2` #18 and `--seed 3` #11 (run 35, section 5), whose unit proofs are rerun at 16 profiles there.
+  `--seed 2` #18 and `--seed 3` #11; the default draw catches 30 of 30 and 20 of 20 (run 35, section 5). Each is
+  proved at 16 profiles on its unit by `make mutant-proof`, by the same methods and with the same limits as at eight
+  (run 35, section 6), and stays a survivor in the sign-off's draws.
 - The twelve testbench runs take 36.2 s at 16 profiles against the 40 s that the sign-off allows (run 35).
 - The worst setup path is again `s_axi_aclken` into the `aclk` gate, at +15.2 ps, 6.9 ps less than release 2.0
   because the larger tree moved the mean arrival later; FF hold is +7.1 ps, as the routed repair's 5 ps trigger was
   not reached (run 34).
-- Not run on its layout: `make clock-corners`, `make clock-sinks`, the spoiled-layout and spoiled-view cases, a
-  reading of which DRC windows its draw judged, and the release runs.
+- Not run on its layout: a reading of which DRC windows its draw judged, draws of other seeds, and the release
+  runs. The clock check at every corner, the clock levels and the spoiled layouts and views were run (run 34).
 - CI takes longer than the 20 minutes aimed at (run 36).
 
 ## Building and testing
