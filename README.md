@@ -34,9 +34,10 @@ with all 16 profiles that the requirements plan, at 1,000 MHz on an outline of i
 section 15). It is signed off by signoff/louise_aqm_p16.toml with its locked limits, and built with
 `make CONFIG=louise_aqm_p16`. Its RTL is frozen (specification, section 15.8) on an outline of 171.288 x 131.76 um
 (22,569 um2) at 52.1% utilization, which does not fit the chip's slot of 168.48 x 129.6 um: it is 733 um2 (3.4%)
-larger, so the slot must grow (section 15.3). Its first full pass (run 34) met every layout, timing and rule check
-of the sign-off command and every project check; it is not yet released, and its outline is not yet a locked
-goal.
+larger, so the slot must grow (section 15.3). Its first full pass (run 34, the layout built from commit cece933,
+whose RTL, constraints and layout settings HEAD keeps) gave SIGNOFF PASS on every check of its configuration in
+both modes, and every project check passed. It is not yet released, and its outline is not yet a locked goal, so
+that pass signs off only the limits that its lock holds today; the derivative's figures below come from run 34.
 
 The 850 MHz grade is release 1.2.1, commit 2e5da32, a metal-only change of release 1.2, released from a fresh clone
 in run 26. Release 1.2 is commit 3803c70, release 1.1 commit e793121 and release 1.0 commit daac254. Each of them
