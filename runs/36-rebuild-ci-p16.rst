@@ -49,5 +49,8 @@ check-floorplan             1
 Total (wall)                2,269
 ==========================  ==========
 
-The run shared the machine with the derivative's whole sign-off (eight jobs) and the mutant proofs (three threads).
-CI takes far longer than the 20 minutes aimed at, mostly in the derivative's mutant draw and its early sign-off.
+That run shared the machine with the derivative's whole sign-off (eight jobs) and the mutant proofs (three
+threads). CI then ran on commit da2a61a with nothing beside it and passed all nine steps in 2,048 s (ci-release 56 s,
+ci-function 900 s, directed 9 s, directed-mutants 41 s, ci-flow 210 s, equiv 95 s, ci-early 731 s). CI takes far
+longer than the 20 minutes aimed at, mostly in the derivative's mutant draw and bench faults and its early
+sign-off.

@@ -109,7 +109,8 @@ both benches at 16 profiles, with every profile and colour written, read back an
 (run 35); coverage and mutant draws with both benches (run 35, section 5); the first full pass through routing,
 GDS and the sign-off command on every check, with the project's checks and views (run 34); RTL freeze on the
 derived outline (specification, section 15.8); CI, which now runs the derivative's checks and release 2.0's lock,
-design and bench (run 36).
+design and bench, passed on commit da2a61a in 2,048 s with nothing beside it (run 36) and on the commit that gives
+this README.
 
 Open items and known weaknesses of release 2.0:
 
@@ -166,7 +167,7 @@ Open items and known weaknesses of the 16-profile derivative:
   not reached (run 34).
 - Not run on its layout: a reading of which DRC windows its draw judged, draws of other seeds, and the release
   runs. The clock check at every corner, the clock levels and the spoiled layouts and views were run (run 34).
-- CI takes longer than the 20 minutes aimed at (run 36).
+- CI takes 34 minutes on this machine, longer than the 20 minutes aimed at (run 36).
 
 ## Building and testing
 
