@@ -1,7 +1,8 @@
 # Louise-AQM 16-profile derivative limits, from the specification (one flat level)
 # Release 2.0's function and 1,000 MHz clock with 16 profiles in the shared
 # profile table. Port budgets, clock, power-grid and rule targets are release
-# 2.0's. The outline goal joins at RTL freeze.
+# 2.0's. The outline is the one that 52% utilization and 1.3:1 give at the
+# derivative's RTL freeze.
 kind = "block"
 kit = "asap7"
 cells = 100000                       # ceiling: twice the planned 50,000 standard cells as placed at 16 profiles
@@ -100,3 +101,7 @@ min = 2.0
 [[goal]]
 figure = "bench_max_latency_cycles"   # request to decision
 max = 8
+
+[[goal]]
+figure = "die_area_um2"               # 171.288 x 131.76 um: 52% utilization at RTL freeze, 1.3:1
+max = 22569
