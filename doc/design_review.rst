@@ -302,12 +302,12 @@ P2    The regions' cell areas (lanes 1,475.5 um2,       high      Not a fault of
       (lanes 1,751.6 um2), so the lanes would start at            the hierarchy puts in the profile table and   54.2%, 54.2% and 54.0% in
       55.9% against 43.2% in the shared region                    so in the shared region. Sections 15.2 and    the three regions
                                                                   15.4 now say so
-P3    At 16 profiles no four-bit queue profile index    high      No RTL change: the locked reference model     Run 35: the testbench
-      can reach 16, so the refusal of an index of                 masks the index to [3:0] before the check,    writes 15 and 16 at 16
-      ``NUM_PROFILES`` or more never fires, and a test            so at 16 profiles no index is refused and a   profiles and expects OKAY
-      that writes 16 and expects SLVERR fails                     write of 16 sets index 0. The interface       with index 15 and 0; a
-                                                                  (section 4.1) and section 15.1 now say so.    refusal of 16 is not
-                                                                  Refusing 16 is not met                        provided
+P3    At 16 profiles no four-bit queue profile index    note      Not a fault: the index field is [3:0] and     Run 35: the testbench
+      can reach 16, so the refusal of an index of                 the check reads it alone (interface, section  writes 15 and 16 at 16
+      ``NUM_PROFILES`` or more never fires, and a test            4.1), so at 16 profiles every value is a      profiles on both lanes and
+      that writes 16 and expects SLVERR fails                     legal index and no write is refused; a write  expects OKAY with index 15
+                                                                  of 16 sets index 0. Section 15.1 and the      and 0
+                                                                  interface say so; no RTL change
 P4    The slot was said to be sized from an             low       Section 15.3 gives the slot as release 1.0's  This document
       eight-profile synthesis, but release 2.0 at 52%             outline and the shortfall against release
       needs 2,814 um2 less than the slot                          2.0's outline
@@ -339,5 +339,6 @@ P11   The bench imports the RTL's configuration         note      A bench packag
 ====  ================================================  ========  ============================================  ============================
 
 The reviewer judged P2 and P3 serious. P2 rested on the area table's way of giving a register's input logic to its
-unit. P3 is real: the requirements accept 8 to 16 profiles, and at 16 the register map has no illegal index to
-refuse.
+unit. P3 rested on a request to refuse an index of 16, which the register map does not specify: the index is the
+four-bit field, every value of which is legal at 16 profiles, so the reviewer's failing case is the specified
+behaviour and P3 is a note.

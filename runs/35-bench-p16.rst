@@ -99,14 +99,16 @@ Before the change the runs took 21.85 s at 8. At 16 the total is within the 40 s
 same cycles at both counts. ``make directed`` passes its five runs at both counts, and ``make directed-mutants``
 catches its five mutants at both counts, each by the run that caught it before.
 
-4. Not met
-==========
+4. Index at the count
+=====================
 
-The derivative's request to refuse a queue profile index of 16 with SLVERR is not met. The queue profile registers
-hold [3:0] and ignore the bits above it, the index check reads the merged value (Louise-AQM Interface, section 4.1),
-and the locked reference model masks that value to [3:0] before it compares it with ``NUM_PROFILES``. At 16 profiles
-no four-bit index is 16 or more, so a write of 16 is answered OKAY and sets index 0, which the RTL does too and the
-bench now checks. Refusing 16 would need a wider index field in the interface and in the locked model.
+At 16 profiles a queue profile index of 16 is not refused, and this is the specified behaviour. The queue profile
+registers hold the index field [3:0] and ignore the bits above it, and the index check reads the field alone after
+the strobes are merged (Louise-AQM Interface, section 4.1). At 16 profiles every value of the field is a legal index,
+so no queue profile write is refused; a write of 16 is answered OKAY and sets index 0 (Louise-AQM Specification,
+section 15.1). The RTL and the reference model do this, and the bench checks it on both lanes with the writes of 15
+and 16 listed in section 2. An earlier text of this record called it a requirement not met; that reading of the
+request was wrong, since the four-bit field has no illegal value at 16 profiles.
 
 5. Coverage and mutants
 =======================

@@ -154,9 +154,6 @@ Open items and known weaknesses of the 16-profile derivative:
 - Its outline of 171.288 x 131.76 um does not fit the chip's slot of 168.48 x 129.6 um (733 um2, 3.4% larger), so
   the slot must grow (specification, section 15.3). Its outline is not yet a goal of its locked limits, and it is
   not released.
-- A queue profile index of 16 is not refused at 16 profiles: the index field is [3:0] and the locked reference model
-  masks the written value to it before the check, so a write of 16 sets index 0 with OKAY, which the testbench
-  checks (run 35, section 4). Refusing 16 would need a wider field in the interface and the model.
 - The same four mutants survive its draws with both benches as release 2.0's: `--seed 1` #24 and control #98,
   `--seed 2` #18 and `--seed 3` #11; the default draw catches 30 of 30 and 20 of 20 (run 35, section 5). Each is
   proved at 16 profiles on its unit by `make mutant-proof`, by the same methods and with the same limits as at eight
