@@ -506,31 +506,60 @@ directed-mutants:
 
 # ----- continuous integration -----------------------------------------------
 # Every step runs on the derivative; release 2.0's configuration gets its lock,
-# design and bench. Steps run in this order and stop at the first failure.
-# Each sign-off subset keeps its own folder under SIGNOFF_OUT.
+# design and bench. Two branches run side by side, each step after the one
+# before it in its branch: the function steps, and the flow chain (flow
+# through global placement, equivalence of the placed netlist, early sign-off,
+# floorplan check). Each branch has its own thread count, and the two fit the
+# machine together. A branch stops at its first failure, and the other branch
+# starts no further step once it sees that; a step not started is reported as
+# not run. Each step's output is printed whole when it ends, one step at a
+# time. Each sign-off subset keeps its own folder under SIGNOFF_OUT.
 SIGNOFF        ?= signoff
 CI_CONFIG      ?= louise_aqm_p16
 CI_FUNCTION    ?= lock,design,bench,mutants,coverage,faults
 CI_RELEASE     ?= lock,design,bench
-CI_STEPS       := ci-release ci-function directed directed-mutants ci-flow equiv ci-early check-floorplan
+CI_FUNCTION_STEPS := ci-release ci-function directed directed-mutants
+CI_FLOW_STEPS     := ci-flow equiv ci-early check-floorplan
+CI_STEPS          := $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS)
+# Cores of each branch: the function branch's sign-off jobs, and the flow
+# chain's early sign-off jobs (its layout stages and proof keep THREADS).
+# The early sign-off times two modes at three corners, one timer each, so six
+# jobs run them at once; the two take 15 cores together.
+CI_FUNCTION_JOBS  ?= 9
+CI_EARLY_JOBS     ?= 6
+CI_LOGS           ?= build/ci
 
 ci-release:
-	$(SIGNOFF) run signoff/louise_aqm_1ghz.toml --only $(CI_RELEASE) -j $(THREADS) --out build/signoff/ci_release
+	$(SIGNOFF) run signoff/louise_aqm_1ghz.toml --only $(CI_RELEASE) -j $(CI_FUNCTION_JOBS) --out build/signoff/ci_release
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(THREADS) --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/function
 
-ci-early: $(BUILD)/06_detail_place.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/early
+# The placed database itself, which the command reads without a DEF export
+ci-early: $(BUILD)/06_detail_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< -j $(CI_EARLY_JOBS) --out $(SIGNOFF_OUT)/early
+
+# Shell text: the steps of branch $(1) in order, each logged to its own file
+define ci_branch
+for step in $(2); do \
+  if [ -e $(CI_LOGS)/failed ]; then flock $(CI_LOGS)/print echo "ci step $$step not run: a step of the other branch failed"; continue; fi; \
+  start=$$(date +%s); \
+  $(MAKE) --no-print-directory CONFIG=$(CI_CONFIG) $$step > $(CI_LOGS)/$$step.log 2>&1; status=$$?; \
+  seconds=$$(( $$(date +%s) - start )); \
+  { echo "----- $(1) branch, step $$step"; cat $(CI_LOGS)/$$step.log; \
+    if [ $$status -eq 0 ]; then echo "ci step $$step passed in $$seconds s"; \
+    else echo "ci step $$step failed in $$seconds s"; fi; } > $(CI_LOGS)/$$step.out; \
+  flock $(CI_LOGS)/print cat $(CI_LOGS)/$$step.out; \
+  if [ $$status -ne 0 ]; then echo $$step >> $(CI_LOGS)/failed; exit 1; fi; \
+done
+endef
 
 ci:
-	@for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory CONFIG=$(CI_CONFIG) $$step; status=$$?; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  if [ $$status -eq 0 ]; then echo "ci step $$step passed in $$seconds s"; \
-	  else echo "ci step $$step failed in $$seconds s"; exit 1; fi; \
-	done
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
+	@( $(call ci_branch,function,$(CI_FUNCTION_STEPS)) ) & function=$$!; \
+	 ( $(call ci_branch,flow,$(CI_FLOW_STEPS)) ) & flow=$$!; \
+	 wait $$function; function_status=$$?; wait $$flow; flow_status=$$?; \
+	 test $$function_status -eq 0 && test $$flow_status -eq 0
 
 ci-steps:
 	@echo $(CI_STEPS)
