@@ -7,10 +7,11 @@ include tools/proof_tools.mk
 
 DESIGN      := louise_aqm
 
-# The configuration: louise_aqm is release 2.0 (eight profiles), louise_aqm_p16
-# the 16-profile derivative. Each has its own design description, layout
-# settings, build folder and sign-off configuration; the RTL is shared.
-CONFIG      ?= louise_aqm
+# The configuration: louise_aqm_p16 is release 3.0, the 16-profile derivative,
+# and is built by default; louise_aqm is release 2.0 (eight profiles). Each
+# has its own design description, layout settings, build folder and sign-off
+# configuration; the RTL is shared.
+CONFIG      ?= louise_aqm_p16
 ifeq ($(CONFIG),louise_aqm)
 DESIGN_JSON    ?= design.json
 SIGNOFF_CONFIG ?= signoff/louise_aqm_1ghz.toml

@@ -718,9 +718,9 @@ Derivative     16      ``designs/louise_aqm_p16.json``,     ``louise_aqm_tb_conf
                        ``aqm_config_p16``
 =============  ======  ===================================  ===========================  ===================
 
-Make builds release 2.0 by default and the derivative with ``CONFIG=louise_aqm_p16``, each in its own build folder
-and with its own layout settings. Release 2.0's synthesis from the package gives 51,063 cells and 9,859.1 um2 with
-the macros, the figures of run 27's step 2.
+Make builds the derivative (release 3.0) by default and release 2.0 with ``CONFIG=louise_aqm``, each in its own build
+folder and with its own layout settings. Release 2.0's synthesis from the package gives 51,063 cells and 9,859.1 um2
+with the macros, the figures of run 27's step 2.
 
 Every part that depends on the count follows it: the register file's profile pages and its refusal of a queue
 profile index of ``NUM_PROFILES`` or more, the four bits of each queue's profile index in both lanes, the lanes'

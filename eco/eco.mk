@@ -24,6 +24,17 @@ ECO_LIST    ?= $(ECO_CHANGE)/netlist_patch.tsv
 ECO_BASE_SUM = $(ECO_CHANGE)/base.sha256
 ECO_LAYOUT  := $(ECO_BUILD)/12_metal
 
+# The flow copies and patches release 2.0's design description and takes
+# release 2.0's layout settings; it has not been set up or run on the
+# 16-profile derivative, so its targets fail under any other configuration.
+ECO_TARGETS := eco-source eco-synth metal patch-list patch-proof eco-refuse eco-views eco-check-views \
+  eco-picture eco-checks eco-equiv-final check-eco ci-eco-function eco-paths
+ifneq ($(CONFIG),louise_aqm)
+.PHONY: $(ECO_TARGETS)
+$(ECO_TARGETS):
+	@echo "eco: FAIL the metal-only flow takes release 2.0's configuration only; run make CONFIG=louise_aqm $@"; exit 1
+else
+
 # Each step of a change stops at once where no change is given
 ECO_GIVEN = @test -n "$(ECO_PATCHES)" || { echo "eco: FAIL no change: $(ECO_CHANGE) holds no *.patch"; exit 1; }
 
@@ -180,3 +191,5 @@ eco-paths: $(ECO_LAYOUT).odb
 	    || { grep 'FAIL' $(ECO_BUILD)/paths.$$corner.log; tail -3 $(ECO_BUILD)/paths.$$corner.log; exit 1; }; \
 	  grep '^paths' $(ECO_BUILD)/paths.$$corner.log | sort -k5 -g; \
 	done
+
+endif

@@ -97,32 +97,32 @@ reason = "every register is a 32-bit word, so the two low address bits are ignor
 # run side by side, so each tool run takes one thread.
 [[fault]]
 name    = "clock_net_on_m3"
-build   = "sh tests/cases/plant_layout.sh clock_layers"
-command = "make check-rules THREADS=1 -o build/louise_aqm/11_eco.odb -o build/louise_aqm/rules.tcl"
+build   = "sh tests/cases/plant_layout.sh clock_layers louise_aqm"
+command = "make CONFIG=louise_aqm check-rules THREADS=1 -o build/louise_aqm/11_eco.odb -o build/louise_aqm/rules.tcl"
 says    = "rules clock_layers at clknet_0_clk M3"
 needs   = ["build/louise_aqm/11_eco.odb", "build/louise_aqm/rules.tcl"]
 release = true
 
 [[fault]]
 name    = "padded_cell_against_neighbour"
-build   = "sh tests/cases/plant_layout.sh padding"
-command = "make check-rules THREADS=1 -o build/louise_aqm/11_eco.odb -o build/louise_aqm/rules.tcl"
+build   = "sh tests/cases/plant_layout.sh padding louise_aqm"
+command = "make CONFIG=louise_aqm check-rules THREADS=1 -o build/louise_aqm/11_eco.odb -o build/louise_aqm/rules.tcl"
 says    = "rules padding at"
 needs   = ["build/louise_aqm/11_eco.odb", "build/louise_aqm/rules.tcl"]
 release = true
 
 [[fault]]
 name    = "signal_on_reserved_track"
-build   = "sh tests/cases/plant_layout.sh reserved_track"
-command = "make check-rules THREADS=1 -o build/louise_aqm/11_eco.odb -o build/louise_aqm/rules.tcl"
+build   = "sh tests/cases/plant_layout.sh reserved_track louise_aqm"
+command = "make CONFIG=louise_aqm check-rules THREADS=1 -o build/louise_aqm/11_eco.odb -o build/louise_aqm/rules.tcl"
 says    = "rules reserved_track at rst_n wire"
 needs   = ["build/louise_aqm/11_eco.odb", "build/louise_aqm/rules.tcl"]
 release = true
 
 [[fault]]
 name    = "scan_neighbours_swapped"
-build   = "sh tests/cases/plant_layout.sh scan_chain"
-command = "make check-scan THREADS=1 -o build/louise_aqm/11_eco.odb -o build/louise_aqm/07_cts.odb"
+build   = "sh tests/cases/plant_layout.sh scan_chain louise_aqm"
+command = "make CONFIG=louise_aqm check-scan THREADS=1 -o build/louise_aqm/11_eco.odb -o build/louise_aqm/07_cts.odb"
 says    = "scan FAIL: the shift test did not pass"
 needs   = ["build/louise_aqm/11_eco.odb", "build/louise_aqm/11_eco.v", "build/louise_aqm/07_cts.odb",
            "build/louise_aqm/rules.tcl"]
