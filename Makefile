@@ -536,8 +536,9 @@ ci-release:
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION) -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/function
 
-# The placed database itself, which the command reads without a DEF export
-ci-early: $(BUILD)/06_detail_place.odb
+# The placed DEF: the command's own timer reads an older database schema than
+# the flow writes, so it cannot take the flow's database
+ci-early: $(BUILD)/06_detail_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< -j $(CI_EARLY_JOBS) --out $(SIGNOFF_OUT)/early
 
 # Shell text: the steps of branch $(1) in order, each logged to its own file
