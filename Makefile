@@ -541,10 +541,14 @@ ci-function:
 ci-early: $(BUILD)/06_detail_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< -j $(CI_EARLY_JOBS) --out $(SIGNOFF_OUT)/early
 
-# Shell text: the steps of branch $(1) in order, each logged to its own file
+# Shell text: the steps of branch $(1) in order, each logged to its own file.
+# After a failure in either branch, each step left is reported as not run.
 define ci_branch
+failed=0; \
 for step in $(2); do \
-  if [ -e $(CI_LOGS)/failed ]; then flock $(CI_LOGS)/print echo "ci step $$step not run: a step of the other branch failed"; continue; fi; \
+  if [ $$failed -ne 0 ] || [ -e $(CI_LOGS)/failed ]; then \
+    flock $(CI_LOGS)/print echo "ci step $$step not run: ci step $$(head -n 1 $(CI_LOGS)/failed) failed"; continue; \
+  fi; \
   start=$$(date +%s); \
   $(MAKE) --no-print-directory CONFIG=$(CI_CONFIG) $$step > $(CI_LOGS)/$$step.log 2>&1; status=$$?; \
   seconds=$$(( $$(date +%s) - start )); \
@@ -552,8 +556,9 @@ for step in $(2); do \
     if [ $$status -eq 0 ]; then echo "ci step $$step passed in $$seconds s"; \
     else echo "ci step $$step failed in $$seconds s"; fi; } > $(CI_LOGS)/$$step.out; \
   flock $(CI_LOGS)/print cat $(CI_LOGS)/$$step.out; \
-  if [ $$status -ne 0 ]; then echo $$step >> $(CI_LOGS)/failed; exit 1; fi; \
-done
+  if [ $$status -ne 0 ]; then echo $$step >> $(CI_LOGS)/failed; failed=1; fi; \
+done; \
+test $$failed -eq 0
 endef
 
 ci:
