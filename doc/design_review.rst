@@ -293,10 +293,11 @@ are listed below, most severe first, with the assessment that followed where it 
 ID    Failing case                                      Severity  Fix                                           Covered by
 ====  ================================================  ========  ============================================  ============================
 P1    The outline at 52% (171.288 x 131.76 um,          high      Section 15.3 decides: the derivative keeps    Run 34: laid out and
-      22,569 um2) is 733 um2 larger than the chip's               its 52% outline and the chip's slot must      checked on the derived
-      slot; in the slot it would start at 53.8%, and              grow to it; the README and the integration    outline (``make
-      the plan left the choice open                               notes say so                                  check-floorplan``); open
-                                                                                                                until the slot grows
+      22,569 um2) is 733 um2 larger than the chip's               its 52% outline, now the locked outline       checked on the derived
+      slot; in the slot it would start at 53.8%, and              goal, and the chip gives it a slot of         outline (``make
+      the plan left the choice open                               171.288 x 131.76 um (integration notes,       check-floorplan``); run
+                                                                  section 18.1)                                 37: the outline goal
+                                                                                                                passes
 P2    The regions' cell areas (lanes 1,475.5 um2,       high      Not a fault of the regions: the area table    Run 33: ``make stages``
       shared 6,556.1 um2) differ from the area table              gives each lane its 48-entry select, which    gives placed densities of
       (lanes 1,751.6 um2), so the lanes would start at            the hierarchy puts in the profile table and   54.2%, 54.2% and 54.0% in

@@ -402,17 +402,20 @@ no port path starts or ends at a macro. At its clock root the chip sees the regi
 ``aclk`` gate, whose enable is ``s_axi_aclken``, at 89.1 ps at SS (Louise-AQM Specification, section 14.5). The
 timing views carry these arrivals in their arcs.
 
-18. The 16-profile derivative
-=============================
+18. The 16-profile derivative (release 3.0)
+===========================================
 
 The derivative carries all 16 profiles of the shared profile table and is otherwise release 2.0 at the ports,
-pins, registers, clocks, modes and budgets of section 17. ``PARAMS`` reads 16, the table's pages run from 0x2000 to
+registers, clocks, modes and budgets of section 17. ``PARAMS`` reads 16, the table's pages run from 0x2000 to
 0x27FF, and every value of a queue's four-bit profile index is legal, so no queue profile write is refused. It is
-not released: the figures below are its first full pass (Louise-AQM Runs, run 34), on which the sign-off command's
-layout, timing and rule checks and the project's checks passed, views included.
+release 3.0. Its layout is run 34's, rebuilt from the release commit to the same routed DEF (sha256
+0ef6d7e8..., Louise-AQM Runs, run 40), and the figures below are that layout's. The sign-off command passed on it
+with its release bars and its locked outline (runs 37 and 40). ``make views`` writes its views into
+``build/louise_aqm_p16/views``, one corner a session, as for release 2.0 (section 2), and ``make check-views``
+read them back (run 40).
 
 =============================  ===============================  ===============================
-Item                           Release 2.0                      Derivative (run 34)
+Item                           Release 2.0                      Release 3.0 (run 34 layout)
 =============================  ===============================  ===============================
 Outline                        157.248 x 120.96 um              171.288 x 131.76 um
 Reserved M7 tracks             615                              670
@@ -421,10 +424,120 @@ aclk insertion, skew at SS     203.4 ps, 9.9 ps                 245.0 ps, 4.8 ps
 Power at TT (workload)         100.0 mW                         102.1 mW
 IR drop, worst rail            1.08%                            1.07%
 Registers, scan flops          9,552, 9,636 in 8 chains         12,834, 12,918 in 8 chains
+Placed cells                   57,004                           69,388
 =============================  ===============================  ===============================
 
-The outline is the derivative's own at 52% and does not fit the block's slot of 168.48 x 129.6 um: it is 2.81 um
-wider, 2.16 um taller and 733 um2 larger (Louise-AQM Specification, section 15.3). The chip's floorplan must grow
-the slot to 171.288 x 131.76 um before the derivative can replace release 2.0. The keep-out stays at one third of
-the width and half the height, so it moves with the outline to x = 51.096 to 63.096 um and y = 59.88 to 71.88 um,
-and the pins keep their sides, layers and bands at mid-height of their edges.
+18.1 Slot
+---------
+
+The outline is the derivative's own at 52% utilization at RTL freeze, and is the locked outline goal of its
+limits (at most 22,569 um2). It does not fit release 2.0's slot of 168.48 x 129.6 um: it is 2.81 um wider, 2.16 um
+taller and 733 um2 larger (Louise-AQM Specification, section 15.3). The chip must give the derivative a slot of
+171.288 x 131.76 um. The keep-out stays at one third of the width and half the height, so it moves with the
+outline to x = 51.096 to 63.096 um and y = 59.88 to 71.88 um.
+
+18.2 Pins
+---------
+
+The 318 signal pins keep the sides, layers and groups of section 3 and move with the outline. The lane pins lie in a
+band 24 um high at mid-height of their edge (y = 53.88 to 77.88 um), and the clock and reset pins within 6 um of
+the middle of the south edge (x = 82.644 to 88.644 um). The spans below are the extent of each group's pin shapes
+along its edge in the abstract (run 34's views); the view check found every port on the side and layer of its
+group.
+
+==================================================  ========  ==========  =====  ===========================
+Group                                               Side      Layer       Pins   Span along the edge
+==================================================  ========  ==========  =====  ===========================
+``a_req_*``                                         west      M4, M6      24     y = 53.888 to 77.688 um
+``a_deq_*``                                         west      M4, M6      25     y = 54.016 to 77.880 um
+``a_rsp_*``, ``a_ready``                            west      M4, M6      10     y = 55.488 to 66.552 um
+``b_req_*``                                         east      M4, M6      24     y = 55.424 to 77.856 um
+``b_deq_*``                                         east      M4, M6      25     y = 53.888 to 77.880 um
+``b_rsp_*``, ``b_ready``                            east      M4, M6      10     y = 56.160 to 66.168 um
+``pfc_xoff[63:0]``                                  north     M5          64     x = 65.472 to 99.576 um
+``s_axi_*``                                         north     M5          116    x = 8.352 to 130.104 um
+``clk``, ``rst_n``                                  south     M5          2      x = 85.344 to 88.632 um
+``scan_mode``, ``scan_en``, ``scan_in``,            south     M5          18     x = 8.352 to 80.568 um
+``scan_out``
+==================================================  ========  ==========  =====  ===========================
+
+18.3 Supply
+-----------
+
+The M8 and M9 mesh keeps the widths, pitch and offsets of section 4 (VSS at 2.0 + 8k um, VDD at 6.0 + 8k um). On
+the larger outline it has 17 VSS and 16 VDD straps on M8, and 22 VSS and 21 VDD straps on M9; the abstract's
+supply pins equal the routed straps (view check, run 34's views).
+
+18.4 Keep-out, reserved tracks and the abstract
+-----------------------------------------------
+
+The keep-out of 12 x 12 um at x = 51.096 to 63.096 um and y = 59.88 to 71.88 um holds no cell, row, rail, wire or
+via of the block on M1 to M3, as in section 5. The reserved M7 tracks are centred at x = 0.016 + 0.256k um for
+k = 0 to 669, 670 tracks over the full height. The last, at x = 171.280 um, lies 0.008 um inside the east edge, so
+a chip wire one track wide on it crosses the edge by 0.008 um; the block's obstruction of that track ends at the
+edge. The project's rule check found no block wire on any of the 670 tracks (run 34).
+
+The abstract's obstructions follow the block's metal layer by layer, as in section 5: 326 rectangles on M1, 416 on
+M2, 4,133 on M3, 6,473 on M4, 7,628 on M5, 4,797 on M6 and 10,842 on M7, and none on M1 to M3 in the keep-out. The
+view check found that they cover every shape of the GDS on M1 to M7, that the 669 reserved tracks lying wholly
+inside the outline keep 0.032 um from every obstruction and pin, and that a parent routes a wire straight across
+the block on each of those 669 tracks with the router held to M7 and no violation. The 670th track, cut by the
+east edge, is not routed by that check, since its wire would leave the block.
+
+18.5 Clocks
+-----------
+
+Insertion delay from the ``clk`` pin and skew at every corner, as late arrivals with the derates of the
+constraints (``make clock-corners``, run 34). The limits of the specification apply at SS.
+
+======  ========  ===================  ===================  ========  ===============
+Corner  Clock     Earliest sink        Latest sink          Skew      Limits
+======  ========  ===================  ===================  ========  ===============
+SS      ``clk``   200.4 ps             265.1 ps             64.6 ps   350 ps, 80 ps
+SS      ``aclk``  240.2 ps             245.0 ps             4.8 ps    420 ps, 80 ps
+TT      ``clk``   152.0 ps             199.2 ps             47.2 ps
+TT      ``aclk``  180.7 ps             184.7 ps             4.1 ps
+FF      ``clk``   125.1 ps             163.0 ps             37.9 ps
+FF      ``aclk``  147.4 ps             151.1 ps             3.7 ps
+======  ========  ===================  ===================  ========  ===============
+
+The earliest ``clk`` sinks are the macros' clock pins, one tree level ahead of the registers. At its clock root the
+chip sees the registers behind the ports and the ``aclk`` gate clocked as below (``make clock-sinks``, run 34);
+the mean arrival at the block's registers, from which the port budgets count, is the sign-off command's (run 34).
+
+======  ============================  ============================  ================  =================
+Corner  Registers behind inputs       Registers behind outputs      ``aclk`` gate     Mean, clk / aclk
+        (183)                         (131)
+======  ============================  ============================  ================  =================
+SS      232.1 to 245.7 ps             232.3 to 245.0 ps             136.9 ps          226.5 / 225.1 ps
+TT      176.9 to 189.8 ps             176.6 to 187.7 ps             105.9 ps          172.5 / 170.3 ps
+FF      146.8 to 159.2 ps             145.5 to 156.2 ps             89.0 ps           142.5 / 139.8 ps
+======  ============================  ============================  ================  =================
+
+The ``aclk`` gate's enable is ``s_axi_aclken``, a single-cycle path on ``clk`` (section 6). Its setup slack at SS
+is the block's worst, +15.2 ps (run 34). The timing views carry these arrivals in their arcs.
+
+18.6 Port budgets
+-----------------
+
+The port budgets are release 2.0's (section 17) and count from the mean clock arrival above: requests 400 ps and
+dequeue updates 502 ps in, responses and ready 425 ps and ``pfc_xoff`` 544 ps out, the AXI ports 723 ps of ``aclk``
+and ``s_axi_aclken`` 723 ps on ``clk``, other inputs 502 ps and outputs 425 ps, and 4 ns on every port in shift
+mode at 10 ns. The driver and load are those of section 8 (``BUFx4_ASAP7_75t_R``, 10 fF). The sign-off command's
+slack check, which times the port paths against these budgets in both modes at every corner, passed (run 34).
+
+18.7 Power and drop
+-------------------
+
+The workload run gave 102.1 mW at TT, with 1.23 mW of leakage. The figure includes 81.7 mW for the macros, from
+their planning power of 4.7 mW each and their Liberty view. The static drop is 1.07% on the worst rail against the
+limit of 2% (run 34). Both rest on the macros' planning power and typical view (section 2).
+
+18.8 Timing models against the flat block
+-----------------------------------------
+
+The view check compared each port group's setup and hold (inputs) and clock-to-output (outputs) in the timing model
+with the flat block's own timing at each corner, within a tolerance of 10 ps (run 34's views). The largest
+difference is 1.0 ps, at ``rst_n``; the lane, AXI, XOFF and scan groups differ by 0.7 ps or less. Timing through
+the macros is an estimate at every corner, in the models as in the sign-off (section 2). As for release 2.0, the
+models are written with ``clk`` alone, and shift mode has no model.

@@ -778,8 +778,10 @@ It does not fit the chip's slot of 168.48 x 129.6 um (21,836 um2). It is 733 um2
 release 1.1's area recovery. The eight extra profiles add 1,848 um2 of cells, which at 52% need 3,554 um2 more core,
 about 740 um2 more than that margin before the outline is set on its steps. In the slot the derivative would start
 at 53.8%, above the requirements' starting utilization, and fewer profiles is not what the derivative is for (at
-52% the slot would hold about 14, estimated from the mean area of a profile, not synthesized). The derivative therefore keeps its 52% outline, and the chip's slot must grow to
-171.288 x 131.76 um. The outline goal joins the locked limits at RTL freeze.
+52% the slot would hold about 14, estimated from the mean area of a profile, not synthesized). The derivative
+therefore keeps its 52% outline, and the chip gives it a slot of 171.288 x 131.76 um. The outline is the locked
+outline goal of the derivative's limits (die area at most 22,569 um2), which the release run passed (Louise-AQM
+Runs, run 37).
 
 15.4 Floorplan
 --------------
@@ -895,4 +897,5 @@ utilization 60.8%.
 The derivative's RTL is frozen at the state of this section: the RTL of release 2.0 with the configuration package
 of 16 profiles, on the outline of 171.288 x 131.76 um (22,569 um2) at 52.1% utilization by synthesis (cells and
 macros over the core, padding not counted). A later change of the RTL needs a reason from a report, a review or a
-failing test. The outline goal joins the derivative's locked limits with the freeze.
+failing test. The outline goal joined the derivative's locked limits with the freeze. The derivative is release 3.0
+(Louise-AQM Runs, run 40).

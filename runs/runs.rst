@@ -57,4 +57,6 @@ Run    Commit    Stage reached       Cells        WNS ps    TNS ps    Hold ps   
 34     cece933   sign-off, 16 prof.  72,698       +15.2     0         +7.1 FF   42 edges  0      22,569 die   34-first-pass-p16.rst
 35     88b0d6d   bench and mutants   n/a          n/a       n/a       n/a       n/a       n/a    n/a          35-bench-p16.rst
 36     3683be3   rebuild 2.0, CI     60,068       n/a       n/a       n/a       n/a       n/a    19,021 die   36-rebuild-ci-p16.rst
+37     df7ab73   release bars, p16   72,698       +15.2     0         +7.1 FF   42 edges  0      22,569 die   37-release-bars-p16.rst
+39     aac61be   CI side by side     n/a          n/a       n/a       n/a       n/a       n/a    n/a          39-ci-side-by-side.rst
 =====  ========  ==================  ===========  ========  ========  ========  ========  =====  ===========  ======================
