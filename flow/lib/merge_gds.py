@@ -66,7 +66,11 @@ def main():
     merged.dbu = layout.dbu
     merged_top = merged.create_cell(args.top)
     merged_top.copy_tree(top)
-    merged.write(args.out)
+    # No write time in the headers, so that the same DEF gives the same
+    # bytes and a rebuilt GDS can be compared by its sum
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    merged.write(args.out, save)
 
     shapes = sum(1 for _ in merged_top.begin_shapes_rec(merged.layer(235, 0)))
     print(f"merge_gds: {len(placed)} cell kinds, {len(empty)} kept empty ({' '.join(empty)}), "
