@@ -109,6 +109,7 @@ its fault), and every spoiled view by the view check (four of four).
 5. Not run and not judged
 =========================
 
-The DRC check judges 42 windows a run; which windows this GDS drew was not read. The typical-only Liberty of the
-macros makes every figure through them an estimate, as in release 2.0. The release runs, the DRC draws of other
-seeds and the metal-only change's checks were not run on this layout.
+The DRC check judges 51 of the die's 252 windows a run; an earlier text of this record said 42, release 2.0's
+count, which was wrong. Which windows this GDS drew was not read here; run 38 reads them. The typical-only
+Liberty of the macros makes every figure through them an estimate, as in release 2.0. The release runs, the DRC
+draws of other seeds and the metal-only change's checks were not run on this layout.
