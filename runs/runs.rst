@@ -15,7 +15,8 @@ Overflow counts gcell edges over the adjusted capacity, each with free tracks le
 markers. Runs 08 to 12 share one layout: run 10's figures are the flow's own, and those of runs 08, 09, 11 and 12
 the sign-off command's. Runs 15 to 17 share release 1.1's layout, runs 18, 20 and 22 share release 1.2's, and runs 28 to 30 and 32 share release 2.0's (run 32 rebuilt it with an equal DEF). Runs 33 and 34 are the
 16-profile derivative: run 33's figures are its global route's, from the flow, and run 34 routed the same
-placement, with the sign-off command's figures. Run 23's figures are the metal-only stage's own, run 24's release 1.2.1's at sign-off. Runs 07 and 19 changed the testbench alone, and run 31 added a directed testbench beside it. Run 13 counts the synthesized netlist, and its area is that of the standard
+placement, with the sign-off command's figures. Runs 37, 38 and 40 share run 34's layout (run 40, release 3.0,
+rebuilt it with an equal DEF), and run 39 changed CI alone. Run 23's figures are the metal-only stage's own, run 24's release 1.2.1's at sign-off. Runs 07 and 19 changed the testbench alone, and run 31 added a directed testbench beside it. Run 13 counts the synthesized netlist, and its area is that of the standard
 cells. The Cells column counts the layout's instances without fill, taps and macros included.
 
 =====  ========  ==================  ===========  ========  ========  ========  ========  =====  ===========  ======================
@@ -58,5 +59,7 @@ Run    Commit    Stage reached       Cells        WNS ps    TNS ps    Hold ps   
 35     88b0d6d   bench and mutants   n/a          n/a       n/a       n/a       n/a       n/a    n/a          35-bench-p16.rst
 36     3683be3   rebuild 2.0, CI     60,068       n/a       n/a       n/a       n/a       n/a    19,021 die   36-rebuild-ci-p16.rst
 37     df7ab73   release bars, p16   72,698       +15.2     0         +7.1 FF   42 edges  0      22,569 die   37-release-bars-p16.rst
+38     82bc68b   DRC, 17 draws       72,698       n/a       n/a       n/a       n/a       0      22,569 die   38-drc-windows-p16.rst
 39     aac61be   CI side by side     n/a          n/a       n/a       n/a       n/a       n/a    n/a          39-ci-side-by-side.rst
+40     82bc68b   release 3.0         72,698       +15.2     0         +7.1 FF   42 edges  0      22,569 die   40-release-3.0.rst
 =====  ========  ==================  ===========  ========  ========  ========  ========  =====  ===========  ======================
