@@ -99,9 +99,9 @@ The 19 draws checked 244 of the 252 windows (96.8%) with no judged marker, again
 ===============
 
 Eight windows are unchecked. Each lies over one of the macros at the die's corners, whose footprints of 8.36 x
-33.6 um cover 80.8% or 87.9% of the window; the rest of each is a strip 1.2 to 1.8 um wide beside the macro. No draw of seeds 1 to 84 or the default draw cuts them; other windows over the same
-macros were drawn and checked (for example (0, 12) by seed 57, (0, 13) by seed 56, (2, 0) by seed 37 and (17, 0)
-by seed 40).
+33.6 um cover 80.8% or 87.9% of the window; the rest of each is a strip 1.2 to 1.8 um wide beside the macro. No
+draw of seeds 1 to 84 or the default draw cuts them; other windows over the same macros were drawn and checked
+(for example (0, 12) by seed 57, (0, 13) by seed 56, (2, 0) by seed 37 and (17, 0) by seed 40).
 
 =========  ======================  =====================  ==========================================
 Window     x (um)                  y (um)                 Macro over it, share of the window

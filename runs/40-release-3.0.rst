@@ -50,13 +50,13 @@ equiv, lvs, rtl, electrical, parasitics, corners, routing, gatesim, exceptions, 
 power). The figures equal run 34's: setup +15.2 ps at SS and +117.4 ps at FF, hold +23.4 ps at SS and +7.1 ps at
 FF in both modes, 102.1 mW at TT (81.7 mW of it the macros', 1.23 mW leakage), static drop 1.07% (7.52 mV), 60,584
 synthesized and 69,388 placed cells, 693,585 um of wire and 0 router violations. The record check compared the 20
-recorded figures with run 34's row and found them equal. The DRC's default draw judged the same windows as in runs
-34 and 37 (63,730 stock-rule markers, not judged), listed in run 38.
+recorded figures with run 34's row and found them equal. The DRC's default draw checked 51 windows with 63,730
+stock-rule markers (not judged), run 34's count, and the same windows as the release run below (run 38).
 
 The views were written into ``build/louise_aqm_p16/views``, one corner a session, and ``make check-views`` read
 them back with no miss: pins, supply, keep-out, the 669 reserved tracks inside the outline and the routed wire on
-each, the abstract's coverage of the GDS, the timing models against the flat block at every corner (1.0 ps at most, at
-``rst_n``, as in run 34) and both modes' SDC.
+each, the abstract's coverage of the GDS, the timing models against the flat block at every corner (1.0 ps at
+most, at ``rst_n``, as in run 34) and both modes' SDC.
 
 3. Layout sums
 ==============

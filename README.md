@@ -7,7 +7,8 @@ lanes, one per egress half of the slice, each take an enqueue request and a dequ
 counters, drives the 64 PFC XOFF outputs and holds the profile table and an AXI4-Lite configuration port. The
 block is one flat ASAP7 level with eight `fakeregfile_128x64` macros, built in two configurations from one RTL:
 release 3.0, the 16-profile derivative (69,388 placed cells, 798 of them spares, on a 171.288 x 131.76 um die),
-which `make` builds by default, and release 2.0 with eight profiles (57,004 placed cells, 798 of them spares, on 157.248 x 120.96 um).
+which `make` builds by default, and release 2.0 with eight profiles (57,004 placed cells, 798 of them spares, on
+157.248 x 120.96 um).
 
 ![Placement of release 3.0: lane A blue, shared part green, lane B orange, top-level instances magenta, spare cells purple, macros grey, keep-out red, pins black](doc/pictures/placement_p16.png)
 
@@ -115,9 +116,9 @@ profiles, with every profile and colour written, read back and used by traffic o
 mutant draws with both benches (run 35, section 5); the first full pass through routing, GDS and the sign-off
 command on every check, with the project's checks, views, clock corners, clock levels and spoiled layouts and views
 (run 34); RTL freeze on the derived outline, now its locked outline goal (specification, sections 15.3 and 15.8);
-the release bars with the outline goal on run 34's layout (run 37); 244 of the 252 DRC windows judged by
-19 draws with no judged marker, and each window left named with its reason (run 38); CI in two branches side
-by side, 888 s with nothing beside it (run 39); the release from a fresh clone of commit 82bc68b, `make signoff`
+the release bars with the outline goal on run 34's layout (run 37); 244 of the 252 DRC windows judged by 19 draws
+with no judged marker, and each window left named with its reason (run 38); CI in two branches side by side, 888 s
+with nothing beside it (run 39); the release from a fresh clone of commit 82bc68b, `make signoff`
 and `--release` both SIGNOFF PASS, with views, the view check and its spoiled views (run 40); the integration notes
 of section 18 (slot, pins, supply, reserved tracks, abstract, clocks at every corner, budgets, power and drop,
 models against the flat block); release 2.0 rebuilt to run 28's DEF sum from the release commit (run 40).
@@ -150,8 +151,8 @@ Open items and known weaknesses of release 3.0:
 - The worst setup path is `s_axi_aclken` into the `aclk` gate, at +15.2 ps, 6.9 ps less than release 2.0 because
   the larger tree moved the mean arrival later; FF hold is +7.1 ps, as the routed repair's 5 ps trigger was not
   reached (run 34).
-- The twelve testbench runs take 18.3 s with nothing beside them on the host of run 40 against the 40 s that the sign-off
-  allows, and took 33.2 s on the host of runs 37 and 39 (run 40); a slower host leaves little room.
+- The twelve testbench runs take 18.3 s with nothing beside them on the host of run 40, against the 40 s that the
+  sign-off allows, and took 33.2 s on the host of runs 37 and 39 (run 40); a slower host leaves little room.
 - The metal-only flow (eco/eco.mk) is set up on release 2.0's layout alone and fails under release 3.0's
   configuration; a metal-only change of release 3.0 needs its own patch folder and faults first.
 - The view check routes a parent's wire on 669 of the 670 reserved M7 tracks; the 670th, at x = 171.280 um, lies
