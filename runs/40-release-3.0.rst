@@ -151,3 +151,28 @@ On the host of runs 37 and 39 the same command on commit aac61be, whose bench an
 nothing beside it: ``fields`` 10.9 s, ``core_reset`` 8.5 s and ``config`` 8.0 s were most of it. Both are under
 34 s, so the stimulus was not changed. The sign-off's own bench check reported 20.0 s in ``make signoff`` and
 26.8 s in the release run, both beside the DRC draws.
+
+8. CI
+=====
+
+CI ran on commit 59c03a2 (this record's first text, with the README of release 3.0) in a fresh clone with an empty
+environment (``env -i`` with the tool paths), nothing beside it, on the host of this run: nine steps passed in
+524 s (8 min 44 s).
+
+=======================  ==========  ==========  ==========
+Step                     Branch      Seconds     Run 39
+=======================  ==========  ==========  ==========
+packages                             6           6
+ci-release               function    32          54
+ci-function              function    339         537
+directed                 function    4           7
+directed-mutants         function    16          44
+ci-flow                  flow        104         199
+equiv                    flow        56          115
+ci-early                 flow        358         567
+check-floorplan          flow        0           1
+Total (wall)                         524         888
+=======================  ==========  ==========  ==========
+
+The flow chain (518 s) again sets CI's time; the function branch ended after 391 s. Run 39's times are those of
+the host of runs 37 and 39, on commit aac61be.

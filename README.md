@@ -133,7 +133,8 @@ patches refused (run 32); the rebuild from this tree's configuration package to 
 40).
 
 CI runs release 2.0's lock, design and bench and every early check of release 3.0 (see `make ci` below); it passed
-on commit aac61be in 888 s with nothing beside it (run 39).
+on commit aac61be in 888 s with nothing beside it (run 39), and on commit 59c03a2 in 524 s on the host of run 40
+(run 40, section 8).
 
 Open items and known weaknesses of release 3.0:
 
