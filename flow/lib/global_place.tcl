@@ -88,7 +88,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   while {$last > 0 && [is_sync_flop [lindex $order $last]]} { incr last -1 }
   if {$last < [llength $order] - 1} {
     set tail [lrange $order [expr {$last + 1}] end]
-    set order [concat [lrange $order 0 $last - 1] $tail [list [lindex $order $last]]]
+    set order [concat [lrange $order 0 [expr {$last - 1}]] $tail [list [lindex $order $last]]]
   }
   lappend chains $order
   set start $stop
