@@ -167,7 +167,8 @@ Reset              Timing                           Minimum length              
                    as an AXI input                  ``s_axi_aclken`` running             beats and response
 =================  ===============================  ===================================  ======================
 
-The core reset lasts from two edges after ``rst_n`` is first sampled low to two edges after it is sampled high.
+The reset edges of the core reset are *e*\ :sub:`0` + 2 to *e*\ :sub:`1` + 1, where the reset synchronizer first
+samples ``rst_n`` low at edge *e*\ :sub:`0` and first samples it high at edge *e*\ :sub:`1`.
 Let *L* be its last edge. Each lane then writes zeros to its memories at edges *L* + 1 to *L* + 128, and
 ``a_ready`` and ``b_ready`` rise after edge *L* + 129. The AXI ready outputs stay low through the reset and the
 128 cycles of initialization, and a transfer whose execution falls there ends with SLVERR and writes nothing.
@@ -235,8 +236,9 @@ The traffic manager that drives the lanes must keep the rules below (the Louise-
    manager discards every packet that the slice holds for the lane and sends no dequeue update for them.
 2. Each dequeue update returns the ``pool`` and ``hdrm`` of the packet's response with the request's own fields,
    so every counter gets back exactly what it was charged.
-3. The pool sizes leave 360 cells of the buffer unallocated. A decision does not see the packets that both lanes
-   admitted in the five cycles before it, and ten packets of 36 cells can overrun a pool or a queue threshold.
+3. The pool sizes and ``HDRM_POOL_SIZE`` leave the sum of the overshoots of the pools in use unallocated (the
+   Louise-AQM Specification, section 9), because a decision does not see the packets that both lanes admitted in
+   the cycles just before it. Lossless traffic uses only profiles whose pool is ``XOFF_POOL``.
 4. ``HDRM_GROUP_LIMIT`` covers the data that the link delivers after the pause leaves the chip, and
    ``HDRM_POOL_SIZE`` covers the groups that can pause at once. The block sets a group's XOFF 7 edges after the
    request that crosses its threshold, and admits at most 11 further packets of the group (396 cells) to shared

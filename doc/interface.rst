@@ -232,29 +232,37 @@ The XOFF state of group 2p+g drives ``pfc_xoff``\ [2p+g]. Its threshold *T* is a
 *F*\ (``XOFF_POOL``) >> ``XOFF_ALPHA``, where *F* is the free pool ``POOL_SIZE`` − ``POOL_USAGE`` clamped at 0 as
 computed at edge *e* − 1 (from values held after edge *e* − 2), and the configuration is as held after edge *e* − 1.
 The XOFF state after edge *e* is set when ``INGRESS_SHARED`` >= *T*, cleared when ``INGRESS_SHARED`` +
-``XOFF_HYSTERESIS`` < *T* and ``INGRESS_HEADROOM`` is 0, and held otherwise, with the counts, the hysteresis and
-*T* as held after edge *e* − 1. XOFF is therefore not cleared while the
+``XOFF_HYSTERESIS`` < *T* (the sum computed without overflow) and ``INGRESS_HEADROOM`` is 0, and held otherwise,
+with the counts, the hysteresis and *T* as held after edge *e* − 1. XOFF is therefore not cleared while the
 group still holds headroom, so a second pause finds its headroom free.
 
-Decisions use free pools and counts registered a few cycles before the loop stage. A request does not see the
-packets that either lane admitted in the five cycles before it, so a pool or group can be overrun by up to ten
-packets (360 cells). The pool sizes and the headroom configuration must leave room for this (Louise-AQM
-Specification, section 9).
+Decisions use free pools and counts registered a few cycles before the loop stage. A request taken at edge *t*
+does not see the packets that either lane admitted for requests taken at edges *t* − 5 to *t* − 1, nor the other
+lane's packet taken at *t*. The XOFF state that a lossless request sees rests on pool usage as held after edge
+*t* − 2, and so lacks the packets of both lanes taken at edges *t* − 7 to *t*, its own among them. A service pool,
+a group's headroom and the headroom pool can therefore exceed their size or limit by the overshoots given in the
+Louise-AQM Specification, section 9, and the pool sizes and the headroom configuration must leave room for them.
+The threshold *T* measures ``XOFF_POOL`` alone, while a lossless packet is charged to the pool of its profile
+entry, so lossless traffic must use profiles whose ``POOL`` is ``XOFF_POOL``. Its charges to any other pool are
+not bounded.
 
 3.5 Ready, reset and initialization
 -----------------------------------
 
-The core reset is in progress in every cycle in which the second stage of the reset synchronizer holds 0. It
-begins two edges after ``rst_n`` is first sampled low and ends two edges after it is sampled high. Every ``clk``
+The core reset is in progress in every cycle in which the second stage of the reset synchronizer holds 0. With
+``rst_n`` first sampled low by the synchronizer at edge *e*\ :sub:`0` and first sampled high at edge *e*\ :sub:`1`,
+the first edge that ends a cycle of reset is *e*\ :sub:`0` + 2 and the last is *e*\ :sub:`1` + 1. Every ``clk``
 register except the synchronizer takes its reset value at each edge that ends a cycle of reset. Let *L* be the
 last such edge. Each lane then writes zeros to every word of its four memories at edges *L* + 1 to *L* + 128.
 ``a_ready`` is low in every cycle of reset and rises after edge *L* + 129. The lane ready outputs fall in the
 first cycle of reset, so no request is taken at a reset edge.
 
-When ``a_ready`` falls, every request that has no response yet is cancelled and gets none. The traffic manager
-must then discard every packet that the slice holds for the lane and send no dequeue update for them. A dequeue
-update of a packet admitted before the reset is a protocol error, and the block absorbs it: its counters saturate
-at 0 and set their error bits, and a queue whose occupancy would fall below zero is read as empty.
+When ``a_ready`` falls, every request that has no response yet is cancelled and gets none. If ``a_ready`` falls
+after edge *t* + 5, the request taken at edge *t* still gets its response in that cycle, and edge *t* + 6, the
+first reset edge, clears its charges. The traffic manager must then discard every packet that the slice holds for
+the lane, that one included, and send no dequeue update for them. A dequeue update of a packet admitted before the
+reset is a protocol error, and the block absorbs it: its counters saturate at 0 and set their error bits, and a
+queue whose occupancy would fall below zero is read as empty.
 
 After a core reset the pool sizes are 0, so every XOFF threshold is 0 and every ``pfc_xoff`` bit is set from edge
 *L* + 1 until the pools are configured. Lossless requests are then dropped as ``HEADROOM`` until a headroom limit
@@ -350,7 +358,8 @@ Offset   Contents                                                              R
 
 The bits of ``ERRORS`` are set one edge after the counter update that saturates, or for bits 6 and 7 one edge after
 the response of the request that found the underflow (edge *t* + 6). They are cleared by writing 1. A set in the
-same edge as a clear wins. Offsets 0x18, 0x1C and 0x64 to 0x7C of a profile are not mapped.
+same edge as a clear wins. Offsets 0x18 and 0x1C of each color entry (0x18, 0x1C, 0x38, 0x3C, 0x58 and 0x5C) and
+0x64 to 0x7C of a profile are not mapped.
 
 =====  =================================================
 Bit    Set when

@@ -372,7 +372,9 @@ Ingress groups                   64          32 ingress ports with two lossless 
 Average                          17.15       Weights to 2^-15 move the average by one count in 2^15
 Probability                      16 bits     LFSR of 16 bits, PMAX of 16 bits
 Profile entry                    114 bits    Two curves of 17 + 17 + 4 + 16 bits, alpha 4, pool 2
-Pool overshoot                   360 cells   Ten admitted packets of 36 cells not yet seen (section 3.3)
+Service pool overshoot           396 cells   11 packets of 36 cells that a lossy decision does not see
+``XOFF_POOL`` overshoot          575 cells   16 packets of 36 cells on a free pool of one cell
+Headroom overshoot               431 cells   12 packets of 36 cells on a count one cell below its limit
 XOFF reaction in the block       7 edges     Charge at edge 7 of the request, XOFF state at edge 8
 ===============================  ==========  =============================================================
 
@@ -382,9 +384,17 @@ value nearest the plan and the lowest that the requirements accept (Louise-AQM R
 the same function in 50,274 cells and 7,589 um2 at synthesis, against 69,466 cells and 9,062 um2 for release 1.0,
 by the structures of sections 1 and 3.3 (Louise-AQM Runs, runs 13 and 14).
 
-A request is decided against pool usage as held after its own edge, which lacks the charges of the packets that
-the two lanes admitted in the five cycles before it. Ten packets of 36 cells, 360 cells in all, can therefore
-overrun a pool or a queue threshold. The pool sizes must leave 360 cells of the buffer unallocated for this.
+A lossy request is decided against pool usage as held after its own edge, which lacks the packets that both lanes
+admitted at the five edges before it and the other lane's packet at its own edge (Louise-AQM Interface, section
+3.4). Its own packet is checked against the free pool, so a service pool can exceed its size by the packets not
+seen and no more. The headroom checks have the same timing but admit a packet while the count is still below the
+limit, so the packet itself adds to their overshoot, less one cell. A lossless request in shared space is never
+checked against the pool. It sees the pool only through its group's XOFF threshold, which rests on pool usage as
+held two edges before its own edge, so the packets of both lanes at eight edges, its own among them, can be charged
+to ``XOFF_POOL`` while its free pool still reads one cell. This bound holds because lossless traffic uses only
+profiles whose pool is ``XOFF_POOL``, as the Louise-AQM Interface, section 3.4, requires. Every pool can be over
+its size at the same time, so the pool sizes and ``HDRM_POOL_SIZE`` must leave the sum of the overshoots of the
+pools in use unallocated, 2,194 cells with all four service pools and the headroom pool in use.
 
 A lossless packet is charged to headroom from the cycle after its group's XOFF is set. Between a request that
 pushes the group over its threshold and the XOFF output, the block admits at most 11 further packets of the group
