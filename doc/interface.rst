@@ -401,5 +401,5 @@ Length 0 or above 36                               Dropped as ``ILLEGAL``, state
 Core reset alone                                   Lanes, counters and registers cleared, AXI slave untouched
 AXI reset alone                                    AXI slave cleared, everything else untouched
 Both resets together                               Each acts as when alone
-Ready falls with requests in flight                Those requests get no response
+Ready falls with requests in flight                No response, but for one due in that cycle (section 3.5)
 =================================================  ==============================================================
