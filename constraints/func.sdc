@@ -95,6 +95,8 @@ set_input_delay  {*}$outside     -max 723 $axi_enable
 set_input_delay  {*}$outside     -min   0 $axi_enable
 set_input_delay  {*}$outside_axi -max 723 $axi_inputs
 set_input_delay  {*}$outside_axi -min   0 $axi_inputs
+# Every AXI output is driven from aclk registers alone, the ready gate
+# included, so each output path is checked over one aclk period.
 set_output_delay {*}$outside_axi -max 723 $axi_outputs
 set_output_delay {*}$outside_axi -min   0 $axi_outputs
 

@@ -170,8 +170,10 @@ Reset              Timing                           Minimum length              
 The reset edges of the core reset are *e*\ :sub:`0` + 2 to *e*\ :sub:`1` + 1, where the reset synchronizer first
 samples ``rst_n`` low at edge *e*\ :sub:`0` and first samples it high at edge *e*\ :sub:`1`.
 Let *L* be its last edge. Each lane then writes zeros to its memories at edges *L* + 1 to *L* + 128, and
-``a_ready`` and ``b_ready`` rise after edge *L* + 129. The AXI ready outputs stay low through the reset and the
-128 cycles of initialization, and a transfer whose execution falls there ends with SLVERR and writes nothing.
+``a_ready`` and ``b_ready`` rise after edge *L* + 129. The AXI ready outputs change at ``aclk`` edges only. They
+fall after the first ``aclk`` edge of the reset and rise after the first ``aclk`` edge after edge *L* + 129, and a
+transfer whose execution falls in the reset or the initialization ends with SLVERR and writes nothing (the
+Louise-AQM Interface, section 4.1).
 
 After a core reset every pool size is 0, so every ``pfc_xoff`` bit is set from edge *L* + 1 until the pools are
 configured. Lossy requests are dropped as ``POOL`` and lossless ones as ``HEADROOM`` until the pools and the
@@ -212,7 +214,9 @@ The AXI registers are on ``aclk`` inside the block, but the timing models give e
 ``clk`` pin, since ``aclk`` has no pin. A chip-level analysis with a model therefore checks these paths in one
 ``clk`` cycle unless told otherwise. The chip gives the paths between its AXI master and every ``s_axi_*`` pin
 except ``s_axi_aclken`` a setup multiplier of 2 and a hold multiplier of 1, counted in ``clk`` cycles, as below.
-``s_axi_aclken`` stays a single-cycle path on ``clk``.
+``s_axi_aclken`` stays a single-cycle path on ``clk``. The multiplier holds for every output because each
+``s_axi_*`` output is driven from ``aclk`` registers alone and changes only after an ``aclk`` edge (the Louise-AQM
+Interface, section 4.1).
 
 .. code-block:: tcl
 

@@ -279,8 +279,13 @@ reset leaves configuration, counters and traffic as they were.
 4.1 Transfers
 -------------
 
-The slave handles one transfer at a time. Its ready outputs are register outputs, gated low in every cycle of
-core reset and initialization (every cycle in which either lane's ready is low). The handshakes follow the rules below.
+The slave handles one transfer at a time. Its ready outputs are register outputs ANDed with a gate register on
+``aclk``, which each ``aclk`` edge loads with whether both lane ready outputs were high in the cycle that ends at
+that edge. Every ``s_axi_*`` output therefore changes at ``aclk`` edges only. With the edges *e*\ :sub:`0` and *L*
+of a core reset as in section 3.5, the ready outputs fall after the first ``aclk`` edge of the reset (the first
+that ends a cycle of reset, *e*\ :sub:`0` + 2 or *e*\ :sub:`0` + 3) and rise again after the first ``aclk`` edge
+after edge *L* + 129, which is *L* + 130 or *L* + 131. A beat can thus be taken at the first ``aclk`` edge of a
+core reset. The handshakes follow the rules below.
 
 1. The slave is busy from the edge at which it issues a transfer to the edge at which the response is accepted.
 2. ``AWREADY`` is high while the slave is not busy and holds no write address, and ``WREADY`` while it is not
@@ -295,6 +300,8 @@ core reset and initialization (every cycle in which either lane's ready is low).
 6. The response is SLVERR for an address that is not mapped, a write to a read-only register, a queue profile
    index of ``NUM_PROFILES`` or more, or a transfer whose execution edge ends a cycle of core reset or
    initialization (a cycle in which either lane's ready is low). Nothing is written then, and a read returns 0.
+   A beat taken at the first ``aclk`` edge of a core reset is handled like any other, so a transfer issued at that
+   edge executes inside the reset and ends this way.
 
 Byte strobes are honoured: a byte with its strobe low keeps its old value, also for the W1C bits of ``ERRORS``.
 The two low address bits are ignored. A write to a read-only register is SLVERR whatever its strobes, and the

@@ -195,9 +195,12 @@ contract forbids. It is read as an empty queue and the enqueue count is rewritte
 ``rst_n`` is asynchronous and is sampled by a two-flop synchronizer on ``clk``. Every other register is reset
 synchronously while the synchronizer's second stage holds 0, because the ASAP7 scan flops have no asynchronous
 reset. A core reset alone clears the lanes, the counters, the profile table and the registers, and leaves the AXI
-slave running. Both lanes then write zeros to their memories for 128 cycles and raise ready. While the core reset
-or this initialization lasts, the AXI slave holds its ready outputs low, and a transfer already issued ends with
-SLVERR without writing.
+slave running. Both lanes then write zeros to their memories for 128 cycles and raise ready. The AXI slave gates
+its ready outputs with a register on ``aclk`` that samples whether both lanes are ready, so they change at ``aclk``
+edges only, and a transfer that executes while the core reset or this initialization lasts ends with SLVERR
+without writing (Louise-AQM Interface, section 4.1). The gate samples the busy state that the second stage of the
+synchronizer drives, since the first stage feeds nothing but the second, so the ready outputs fall up to one
+``aclk`` edge after the lanes' ready.
 
 The minimum length of ``rst_n`` is three ``clk`` cycles. A low pulse of three cycles spans at least two edges that
 sample it cleanly, which hold the second stage at 0 for two cycles and so give two reset edges. These clear every

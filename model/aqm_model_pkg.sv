@@ -213,6 +213,7 @@ package aqm_model_pkg;
     bit          awready_reg;
     bit          wready_reg;
     bit          arready_reg;
+    bit          ready_gate;
     bit          bvalid_reg;
     logic [1:0]  bresp_reg;
     bit          rvalid_reg;
@@ -310,6 +311,7 @@ package aqm_model_pkg;
       awready_reg        = 0;
       wready_reg         = 0;
       arready_reg        = 0;
+      ready_gate         = 0;
       bvalid_reg         = 0;
       rvalid_reg         = 0;
       bresp_reg          = RESP_OKAY;
@@ -711,6 +713,7 @@ package aqm_model_pkg;
       int         dequeued_before [2];
       bit         reset_edge;
       bit         lanes_ready;
+      bit         busy_sample;
       logic [7:0] clear;
       logic [7:0] saturated;
 
@@ -729,6 +732,7 @@ package aqm_model_pkg;
       if (sync_known < 2) sync_known++;
       reset_held = capture ? (rst_n !== 1'b1) : !sync_second;
       lanes_ready = (ready[0] === 1'b1) && (ready[1] === 1'b1);
+      busy_sample = !core_known || reset_edge || init_count < INIT_CYCLES;
 
       // inputs taken at this edge
       for (int l = 0; l < 2; l++) begin
@@ -842,8 +846,12 @@ package aqm_model_pkg;
         if (init_count < INIT_CYCLES) init_count++;
       end
 
-      // AXI slave; capture mode forces the aclk gate open
-      if (axi.aclken === 1'b1 || capture) axi_edge(axi, port);
+      // AXI slave; capture mode forces the aclk gate open. The ready gate
+      // samples the core's busy state as held before this edge.
+      if (axi.aclken === 1'b1 || capture) begin
+        axi_edge(axi, port);
+        if (axi.aresetn === 1'b1) ready_gate = !busy_sample;
+      end
 
       // samples for the requests in flight
       if (!reset_edge) begin
@@ -896,8 +904,6 @@ package aqm_model_pkg;
     // ========================================================================
 
     function void update_outputs();
-      bit lanes_ready;
-
       for (int l = 0; l < 2; l++) begin
         ready[l] = core_known && !reset_held && init_count >= INIT_CYCLES;
         rsp[l]   = '0;
@@ -919,13 +925,12 @@ package aqm_model_pkg;
           end
         end
       end
-      lanes_ready = ready[0] && ready[1];
 
       axi_known       = core_known && axi_reset_seen;
       response_known  = !capture || !busy;
-      axi_out.awready = awready_reg && lanes_ready;
-      axi_out.wready  = wready_reg && lanes_ready;
-      axi_out.arready = arready_reg && lanes_ready;
+      axi_out.awready = awready_reg && ready_gate;
+      axi_out.wready  = wready_reg && ready_gate;
+      axi_out.arready = arready_reg && ready_gate;
       axi_out.bvalid  = bvalid_reg;
       axi_out.bresp   = bresp_reg;
       axi_out.rvalid  = rvalid_reg;

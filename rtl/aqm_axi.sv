@@ -45,6 +45,7 @@ module aqm_axi (
   logic        awready_q;
   logic        wready_q;
   logic        arready_q;
+  logic        ready_gate_q;
   logic        aw_held_q;
   logic        w_held_q;
   logic        ar_held_q;
@@ -64,10 +65,12 @@ module aqm_axi (
   // Handshakes
   // ==========================================================================
 
-  // Ready registers are forced low while the core is in reset or initializing.
-  assign s_axi_awready = awready_q & !core_busy;
-  assign s_axi_wready  = wready_q & !core_busy;
-  assign s_axi_arready = arready_q & !core_busy;
+  // The ready gate samples core_busy at aclk edges, so the outputs change at
+  // aclk edges only. It follows core_busy one aclk edge late, because the
+  // first stage of the reset synchronizer may feed nothing but the second.
+  assign s_axi_awready = awready_q & ready_gate_q;
+  assign s_axi_wready  = wready_q & ready_gate_q;
+  assign s_axi_arready = arready_q & ready_gate_q;
 
   logic aw_take;
   logic w_take;
@@ -113,6 +116,7 @@ module aqm_axi (
       awready_q     <= 1'b0;
       wready_q      <= 1'b0;
       arready_q     <= 1'b0;
+      ready_gate_q  <= 1'b0;
       aw_held_q     <= 1'b0;
       w_held_q      <= 1'b0;
       ar_held_q     <= 1'b0;
@@ -124,6 +128,7 @@ module aqm_axi (
       awready_q     <= !busy_next & !aw_held_next;
       wready_q      <= !busy_next & !w_held_next;
       arready_q     <= !busy_next & !ar_held_next & !aw_held_next & !w_held_next;
+      ready_gate_q  <= !core_busy;
       aw_held_q     <= aw_held_next;
       w_held_q      <= w_held_next;
       ar_held_q     <= ar_held_next;

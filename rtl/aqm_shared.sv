@@ -130,8 +130,7 @@ module aqm_shared #(
     end
   end
 
-  // Transfers fail and the AXI ready outputs stay low until both lanes are
-  // ready.
+  // Transfers fail until both lanes are ready
   logic core_busy;
 
   assign core_busy = core_reset | !init_done;
