@@ -59,8 +59,7 @@
       "+test=resets +random_start +verilator+rand+reset+2 +verilator+seed+7 +period_ns=1.0",
       "+test=resets +random_start +together +verilator+rand+reset+2 +verilator+seed+8 +period_ns=1.0",
       "+test=fields +period_ns=1.0",
-      "+test=random +seed=1 +period_ns=1.0",
-      "+test=random +seed=2 +period_ns=1.0",
+      "+test=random +seed=1 +rounds=2 +period_ns=1.0",
       "+test=random +seed=3 +random_start +verilator+rand+reset+2 +verilator+seed+3 +period_ns=1.0",
       "+test=scan_capture +period_ns=1.0"
     ]

@@ -84,6 +84,7 @@ package louise_aqm_tb_pkg;
     bit          together;
     string       test;
     int unsigned seed;
+    int          rounds;
     int          max_cycles;
     int          edge_no;
     int          error_count;
@@ -2792,6 +2793,7 @@ package louise_aqm_tb_pkg;
     function void setup();
       if (!$value$plusargs("test=%s", test)) test = "workload";
       if (!$value$plusargs("seed=%d", seed)) seed = 1;
+      if (!$value$plusargs("rounds=%d", rounds)) rounds = 1;
       if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 1;
       if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
       random_start = $test$plusargs("random_start");
@@ -2884,7 +2886,17 @@ package louise_aqm_tb_pkg;
         "axi":        test_axi();
         "resets":     test_resets(together);
         "fields":     test_fields();
-        "random":     test_random();
+        "random":
+          // Each round begins with both resets and draws from seed + round.
+          // The queue state that stray dequeues left is cleared by that reset.
+          for (int round = 0; round < rounds; round++) begin
+            if (round > 0) begin
+              void'($urandom(seed + round));
+              occupancy_clean = 1;
+              $display("louise_aqm_tb: round %0d seed %0d", round, seed + round);
+            end
+            test_random();
+          end
         "scan_capture": test_scan_capture();
         default: begin
           fail({"unknown test ", test});
