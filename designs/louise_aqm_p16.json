@@ -56,6 +56,7 @@
       "+test=config +period_ns=1.0",
       "+test=core_reset +period_ns=1.0",
       "+test=axi +period_ns=1.0",
+      "+test=axi_phase +period_ns=1.0",
       "+test=resets +random_start +verilator+rand+reset+2 +verilator+seed+7 +period_ns=1.0",
       "+test=resets +random_start +together +verilator+rand+reset+2 +verilator+seed+8 +period_ns=1.0",
       "+test=fields +period_ns=1.0",

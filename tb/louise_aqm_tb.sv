@@ -100,6 +100,7 @@ package louise_aqm_tb_pkg;
     axi_out_t    prev_axi;
     bit          prev_axi_known;
     bit          prev_core_known;
+    bit          axi_sampled;
 
     // edge bookkeeping
     bit          last_aclk;
@@ -180,6 +181,7 @@ package louise_aqm_tb_pkg;
     int          op_resp_delay [MAX_OPS];
     bit          op_done [MAX_OPS];
     bit          op_aborted [MAX_OPS];
+    bit          op_in_reset [MAX_OPS];
     logic [1:0]  op_resp [MAX_OPS];
     logic [31:0] op_rdata [MAX_OPS];
     int          op_count;
@@ -193,6 +195,8 @@ package louise_aqm_tb_pkg;
     int          axi_reset_left;
     bit          axi_random_timing;
     int          slverr_seen;
+    int          inside_reset_beats;
+    int          phase_resets;
 
     // ========================================================================
     // Failure and small helpers
@@ -318,6 +322,30 @@ package louise_aqm_tb_pkg;
       end
     endfunction
 
+    function string axi_change(string port, logic [31:0] was, logic [31:0] now);
+      return (now !== was) ? $sformatf(" %s 0x%0h to 0x%0h", port, was, now) : "";
+    endfunction
+
+    // Every AXI output holds from one aclk edge to the next, from the first
+    // sample on, and a change to or from X counts
+    function void check_aclk_outputs();
+      string changed;
+      if (!axi_sampled) begin
+        axi_sampled = 1;
+        return;
+      end
+      if (last_aclk) return;
+      changed = {axi_change("awready", prev_axi.awready, seen_axi.awready),
+                 axi_change("wready", prev_axi.wready, seen_axi.wready),
+                 axi_change("bvalid", prev_axi.bvalid, seen_axi.bvalid),
+                 axi_change("bresp", prev_axi.bresp, seen_axi.bresp),
+                 axi_change("arready", prev_axi.arready, seen_axi.arready),
+                 axi_change("rvalid", prev_axi.rvalid, seen_axi.rvalid),
+                 axi_change("rdata", prev_axi.rdata, seen_axi.rdata),
+                 axi_change("rresp", prev_axi.rresp, seen_axi.rresp)};
+      if (changed != "") fail({"AXI output changed at a clk edge that is not an aclk edge:", changed});
+    endfunction
+
     function void check_protocol();
       bit lanes_up = (seen_ready[0] === 1'b1) && (seen_ready[1] === 1'b1);
 
@@ -338,12 +366,7 @@ package louise_aqm_tb_pkg;
 
       if (!prev_axi_known) return;
 
-      if (!last_aclk) begin
-        if (seen_axi.bvalid !== prev_axi.bvalid || seen_axi.rvalid !== prev_axi.rvalid ||
-            (seen_axi.bvalid && seen_axi.bresp !== prev_axi.bresp) ||
-            (seen_axi.rvalid && (seen_axi.rdata !== prev_axi.rdata || seen_axi.rresp !== prev_axi.rresp)))
-          fail("AXI response channel changed at a clk edge that is not an aclk edge");
-      end else if (!axi_reset_edge) begin
+      if (last_aclk && !axi_reset_edge) begin
         if (prev_axi.bvalid === 1'b1 && !hs_b &&
             (seen_axi.bvalid !== 1'b1 || seen_axi.bresp !== prev_axi.bresp))
           fail("BVALID or BRESP changed before the response was accepted");
@@ -594,6 +617,12 @@ package louise_aqm_tb_pkg;
         if (rd_id >= 0) finish_read(1);
         wr_aw_done = 0; wr_w_done = 0; rd_ar_done = 0;
       end else begin
+        // A beat that completes a write or a lone read at an edge ending a
+        // cycle of reset or initialization issues the transfer at that edge
+        bit lanes_were_up = !model.core_known || (prev_ready[0] === 1'b1 && prev_ready[1] === 1'b1);
+        bit write_complete = wr_id >= 0 && (hs_aw || hs_w) && (hs_aw || wr_aw_done) && (hs_w || wr_w_done);
+        if (write_complete && !lanes_were_up) op_in_reset[wr_id] = 1;
+        if (rd_id >= 0 && hs_ar && !write_complete && !lanes_were_up) op_in_reset[rd_id] = 1;
         if (wr_id >= 0) begin
           if (hs_aw) wr_aw_done = 1;
           if (hs_w) wr_w_done = 1;
@@ -689,6 +718,7 @@ package louise_aqm_tb_pkg;
       op_resp_delay[id] = (resp_delay >= 0) ? resp_delay : axi_random_timing ? rand_range(0, 3) : 0;
       op_done[id]       = 0;
       op_aborted[id]    = 0;
+      op_in_reset[id]   = 0;
       if (write) write_queue.push_back(id);
       else read_queue.push_back(id);
       return id;
@@ -714,6 +744,7 @@ package louise_aqm_tb_pkg;
         fail({"bench: ", model.open_reason});
         finish_fail();
       end
+      check_aclk_outputs();
       check_response_quiet();
       compare_outputs();
       check_protocol();
@@ -2790,6 +2821,109 @@ package louise_aqm_tb_pkg;
       drain();
     endtask
 
+    // ========================================================================
+    // Test: core resets at both phases of aclk
+    // ========================================================================
+
+    // whether edge number at, still to come, is an aclk edge; s_axi_aclken
+    // toggles in every cycle of this run
+    function bit aclk_phase(int at);
+      return axi_drv.aclken ^ 1'((at - edge_no - 1) & 1);
+    endfunction
+
+    // A transfer issued inside a core reset also executes inside it
+    function void check_refused(int id, string what);
+      if (id < 0 || !op_in_reset[id]) return;
+      inside_reset_beats++;
+      if (op_resp[id] != 2'(SLVERR))
+        fail($sformatf("%s of 0x%04h taken at an aclk edge ending a cycle of reset or initialization answered %0d",
+                       what, op_addr[id], op_resp[id]));
+    endfunction
+
+    // Edge e0 first samples rst_n low and e1 first samples it high, so the
+    // reset edges are e0 + 2 to L = e1 + 1. Kind 0 offers a write and a read
+    // to the idle slave from edge e0 + offer on. Kinds 1 and 2 hold a read
+    // address behind a write whose response is pending, and accept the
+    // response inside the reset or during initialization. Kind 3 holds a
+    // read response into the reset with a write behind it.
+    task phase_reset(bit at_aclk, int low_cycles, int kind, int offer = 0);
+      int          e0, e1;
+      int          w = -1, r = -1, init = -1;
+      logic [31:0] value = 'h1000 + 16 * phase_resets + kind;
+      logic [31:0] data;
+      logic [1:0]  resp;
+
+      axi_settle();
+      run(2);
+
+      // responses pending at the reset
+      if (kind == 1 || kind == 2) begin
+        w = axi_push(1, A_POOL_SIZE + 4, value, 4'hF, 0, 0, 10000);
+        r = axi_push(0, A_ID, 0, 0, 0, 0, 0);
+        while (seen_axi.bvalid !== 1'b1) tick();
+      end else if (kind == 3) begin
+        r = axi_push(0, A_ID, 0, 0, 0, 0, 10000);
+        while (seen_axi.rvalid !== 1'b1) tick();
+      end
+
+      e0 = edge_no + 4;
+      if (aclk_phase(e0) != at_aclk) e0++;
+      e1 = e0 + low_cycles;
+      while (edge_no <= e1 + 60) begin
+        if (kind == 0 && edge_no == e0 + offer - 3) begin
+          w = axi_push(1, A_POOL_SIZE + 4, value, 4'hF, 0, 0, 0);
+          r = axi_push(0, A_ID, 0, 0, 0, 0, 0);
+        end
+        if (edge_no == e0 - 1) rst_n_drv = 1'b0;
+        if (edge_no == e1 - 1) rst_n_drv = 1'b1;
+        if (kind == 1 && edge_no == e0 + 1) wr_b_wait = 0;
+        if (kind == 2 && edge_no == e1 + 40) wr_b_wait = 0;
+        if (kind == 3 && edge_no == e0) w = axi_push(1, A_POOL_SIZE + 4, value, 4'hF, 0, 0, 0);
+        if (kind == 3 && edge_no == e0 + 1) rd_r_wait = 0;
+        if (kind != 3 && edge_no == e1 + 60) init = axi_push(1, A_POOL_SIZE + 8, value + 'h100, 4'hF, 0, 0, 0);
+        tick();
+      end
+      axi_settle();
+      wait_ready();
+
+      // responses
+      check_refused(w, "write");
+      check_refused(r, "read");
+      if ((kind == 1 || kind == 2) && op_resp[r] != 2'(SLVERR))
+        fail($sformatf("read address held behind a write answered %0d, issued %s", op_resp[r],
+                       (kind == 1) ? "inside the core reset" : "during initialization"));
+      if (!(op_resp[r] == 2'(OKAY) && op_rdata[r] == ID_VALUE) && !(op_resp[r] == 2'(SLVERR) && op_rdata[r] == 0))
+        fail($sformatf("ID read around a core reset gave 0x%08h resp %0d", op_rdata[r], op_resp[r]));
+      if (kind == 3 && op_resp[w] != 2'(OKAY))
+        fail($sformatf("write held through a core reset answered %0d", op_resp[w]));
+      if (init >= 0 && op_resp[init] != 2'(OKAY))
+        fail($sformatf("write presented during initialization answered %0d", op_resp[init]));
+
+      // a refused write leaves the reset value
+      axi_read(A_POOL_SIZE + 4, data, resp);
+      if (op_resp[w] != 2'(OKAY) && data != 0)
+        fail($sformatf("write answered %0d around a core reset left POOL_SIZE[1] at 0x%0h", op_resp[w], data));
+      if (kind == 3 && data != value)
+        fail($sformatf("write held through a core reset left POOL_SIZE[1] at 0x%0h", data));
+      if (init >= 0) expect_read(A_POOL_SIZE + 8, value + 'h100);
+      phase_resets++;
+    endtask
+
+    // rst_n first sampled low at an aclk edge and between two, for three
+    // and four cycles, so that e1 and L + 129 fall at both phases as well
+    task test_axi_phase();
+      bring_up();
+      for (int low_cycles = 3; low_cycles <= 4; low_cycles++)
+        for (int at_aclk = 1; at_aclk >= 0; at_aclk--) begin
+          for (int offer = 0; offer < 4; offer++)
+            if (offer % 2 != at_aclk) phase_reset(at_aclk, low_cycles, 0, offer);
+          for (int kind = 1; kind <= 3; kind++) phase_reset(at_aclk, low_cycles, kind);
+        end
+      $display("axi_phase: %0d core resets, %0d transfers taken at an aclk edge inside one", phase_resets,
+               inside_reset_beats);
+      if (inside_reset_beats == 0) fail("no AXI transfer taken at an aclk edge inside a core reset");
+    endtask
+
     function void setup();
       if (!$value$plusargs("test=%s", test)) test = "workload";
       if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -2816,6 +2950,8 @@ package louise_aqm_tb_pkg;
       axi_reset_left = 0;
       axi_random_timing = 0;
       slverr_seen   = 0;
+      inside_reset_beats = 0;
+      phase_resets  = 0;
       responses     = 0;
       admitted      = 0;
       marked        = 0;
@@ -2833,6 +2969,7 @@ package louise_aqm_tb_pkg;
       axi_reset_edge = 0;
       prev_axi_known = 0;
       prev_core_known = 0;
+      axi_sampled   = 0;
       foreach (reason_count[i]) reason_count[i] = 0;
       foreach (hdrm_shadow[g]) begin
         hdrm_shadow[g] = 0;
@@ -2898,6 +3035,7 @@ package louise_aqm_tb_pkg;
             test_random();
           end
         "scan_capture": test_scan_capture();
+        "axi_phase":  test_axi_phase();
         default: begin
           fail({"unknown test ", test});
           finish_fail();
