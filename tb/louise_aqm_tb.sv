@@ -104,6 +104,7 @@ package louise_aqm_tb_pkg;
 
     // edge bookkeeping
     bit          last_aclk;
+    bit          gate_lanes_up;
     bit          axi_reset_edge;
     bit          hs_aw, hs_w, hs_ar, hs_b, hs_r;
     int          last_low_edge [2];
@@ -347,11 +348,13 @@ package louise_aqm_tb_pkg;
     endfunction
 
     function void check_protocol();
-      bit lanes_up = (seen_ready[0] === 1'b1) && (seen_ready[1] === 1'b1);
+      bit lanes_were_up = (prev_ready[0] === 1'b1) && (prev_ready[1] === 1'b1);
 
-      if (model.core_known && !lanes_up &&
+      // The ready gate holds whether both lanes were ready in the cycle that
+      // the last aclk edge ended, and the outputs hold between aclk edges
+      if (last_aclk && model.core_known && prev_core_known && !lanes_were_up &&
           (seen_axi.awready === 1'b1 || seen_axi.wready === 1'b1 || seen_axi.arready === 1'b1))
-        fail("AXI ready output high in a cycle in which a lane's ready is low");
+        fail("AXI ready output high after an aclk edge that ended a cycle in which a lane's ready was low");
 
       if (!model.axi_known) return;
 
@@ -434,10 +437,10 @@ package louise_aqm_tb_pkg;
         hs_ar = axi_drv.arvalid && (seen_axi.arready === 1'b1);
         hs_b  = axi_drv.bready && (seen_axi.bvalid === 1'b1);
         hs_r  = axi_drv.rready && (seen_axi.rvalid === 1'b1);
-        if ((hs_aw || hs_w || hs_ar) && model.core_known &&
-            !(seen_ready[0] === 1'b1 && seen_ready[1] === 1'b1))
-          fail("AXI handshake completed while a lane's ready is low");
+        if ((hs_aw || hs_w || hs_ar) && model.core_known && !gate_lanes_up)
+          fail("AXI handshake completed although a lane's ready was low in the cycle ended by the aclk edge before");
       end
+      if (last_aclk) gate_lanes_up = !prev_core_known || (seen_ready[0] === 1'b1 && seen_ready[1] === 1'b1);
     endfunction
 
     function void response(int l, pending_t p);
@@ -1937,6 +1940,11 @@ package louise_aqm_tb_pkg;
       expect_read(A_CONTROL, 1);
       wr(A_CONTROL, 0);
       core_reset(1);
+
+      // The lanes' ready falls only after the edge that follows the pulse,
+      // and the AXI ready outputs one or two edges later still, so a read
+      // issued before that would execute inside the reset
+      run(1);
       wait_ready();
       expect_read(A_CONTROL, 1);
     endtask
@@ -2966,6 +2974,7 @@ package louise_aqm_tb_pkg;
       probe_limit   = 16;
       occupancy_clean = 1;
       last_aclk     = 0;
+      gate_lanes_up = 1;
       axi_reset_edge = 0;
       prev_axi_known = 0;
       prev_core_known = 0;
