@@ -27,11 +27,12 @@ spoil wrong_corner
 rm "$out/wrong_corner/${top}_slow.lib"
 sed "s/^library (${top}_fast)/library (${top}_slow)/" "$views/${top}_fast.lib" > "$out/wrong_corner/${top}_slow.lib"
 
-# a_req_valid moved 1.92 um north along the west edge, out of the lane band
+# a_req_valid moved 26 um north along the west edge, more than the lane
+# band's height of 24 um, so that it leaves the band wherever it lay
 spoil moved_pin
 rm "$out/moved_pin/$top.lef"
 awk '/^  PIN a_req_valid$/ { inside = 1 }
-     inside && $1 == "RECT" { $3 = sprintf("%.3f", $3 + 1.92); $5 = sprintf("%.3f", $5 + 1.92); $0 = "        " $0 }
+     inside && $1 == "RECT" { $3 = sprintf("%.3f", $3 + 26); $5 = sprintf("%.3f", $5 + 26); $0 = "        " $0 }
      /^  END a_req_valid$/ { inside = 0 }
      { print }' "$views/$top.lef" > "$out/moved_pin/$top.lef"
 
