@@ -22,19 +22,19 @@ louise_aqm_1ghz,bench_decisions_per_cycle,2
 louise_aqm_1ghz,bench_max_latency_cycles,6
 louise_aqm_1ghz,bench_workload_end_ns,4664
 louise_aqm_1ghz,bench_workload_start_ns,1664
-louise_aqm_1ghz,cell_area_um2,9046.07
+louise_aqm_1ghz,cell_area_um2,9053.41
 louise_aqm_1ghz,core_area_um2,19020.7
 louise_aqm_1ghz,die_area_um2,19020.7
 louise_aqm_1ghz,excepted_endpoints,4
 louise_aqm_1ghz,exceptions,8
-louise_aqm_1ghz,hold_slack_ns,0.009961
+louise_aqm_1ghz,hold_slack_ns,0.011733
 louise_aqm_1ghz,max_delays_ns,11
 louise_aqm_1ghz,period_ns,1
-louise_aqm_1ghz,power_mw,99.9522
-louise_aqm_1ghz,setup_slack_ns,0.022104
-louise_aqm_1ghz,synth_cells,51055
-louise_aqm_1ghz,timed_endpoints,40175
-louise_aqm_1ghz,wire_length_um,536035
+louise_aqm_1ghz,power_mw,99.8774
+louise_aqm_1ghz,setup_slack_ns,0.016198
+louise_aqm_1ghz,synth_cells,51143
+louise_aqm_1ghz,timed_endpoints,40179
+louise_aqm_1ghz,wire_length_um,548479
 louise_aqm_eco,bench_cycles,6474
 louise_aqm_eco,bench_decisions_per_cycle,2
 louise_aqm_eco,bench_max_latency_cycles,6
@@ -58,16 +58,16 @@ louise_aqm_p16,bench_decisions_per_cycle,2
 louise_aqm_p16,bench_max_latency_cycles,6
 louise_aqm_p16,bench_workload_end_ns,4664
 louise_aqm_p16,bench_workload_start_ns,1664
-louise_aqm_p16,cell_area_um2,11371.7
+louise_aqm_p16,cell_area_um2,11397.7
 louise_aqm_p16,core_area_um2,22568.9
 louise_aqm_p16,die_area_um2,22568.9
 louise_aqm_p16,excepted_endpoints,4
 louise_aqm_p16,exceptions,8
-louise_aqm_p16,hold_slack_ns,0.007082
+louise_aqm_p16,hold_slack_ns,0.00835
 louise_aqm_p16,max_delays_ns,11
 louise_aqm_p16,period_ns,1
-louise_aqm_p16,power_mw,102.086
-louise_aqm_p16,setup_slack_ns,0.01523
-louise_aqm_p16,synth_cells,60584
-louise_aqm_p16,timed_endpoints,53647
-louise_aqm_p16,wire_length_um,693585
+louise_aqm_p16,power_mw,102.6
+louise_aqm_p16,setup_slack_ns,0.006429
+louise_aqm_p16,synth_cells,60255
+louise_aqm_p16,timed_endpoints,53651
+louise_aqm_p16,wire_length_um,673533
