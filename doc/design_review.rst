@@ -39,9 +39,9 @@ R5    A core reset in mid-traffic, then the dequeues    high      Occupancy abov
       of earlier packets: occupancy wraps to 131,022,              rewrites the count; counters saturate at 0
       a counter wraps and holds XOFF, and a shrunk                 with an error bit; free pools are clamped
       pool reads as 126,072 cells free
-R6    The AXI slave answers SLVERR during a core        medium    The AXI ready outputs stay low during a core  ``+test=axi``
-      reset, which completes handshakes while the                  reset and initialization
-      logic behind the port is in reset
+R6    The AXI slave answers SLVERR during a core        medium    An ``aclk`` register gates the AXI ready      ``+test=axi``,
+      reset, which completes handshakes while the                  outputs low from the first ``aclk`` edge of   ``+test=axi_phase``
+      logic behind the port is in reset                            a core reset to the end of initialization
 R7    A two-flop synchronizer on the AXI reset keeps    medium    ``s_axi_aresetn`` is synchronous to ``aclk``  ``+test=axi``,
       BVALID and RVALID high for two edges, and never              and timed; one ``aclk`` edge is its minimum   ``+test=resets``
       acts with ``s_axi_aclken`` stopped

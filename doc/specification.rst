@@ -21,7 +21,8 @@ request six cycles later. Two lanes give 2.0 billion decisions a second, which i
 3.2 Tb/s at packets of 180 bytes and up (180 bytes plus 20 bytes of preamble and gap take 0.50 ns at 3.2 Tb/s,
 against 1.0 ns per decision and lane, or 0.5 ns for the pair). Releases 1.0 to 1.2.1 are the 850 MHz grade of the
 same block (1.7 billion decisions a second, packets of 216 bytes and up); release 2.0 is the 1,000 MHz grade of
-release 1.2.1's function (section 14).
+release 1.2.1's function (section 14) and release 3.0 its 16-profile derivative (section 15). Releases 2.0.1 and
+3.0.1 add the AXI ready gate of section 5.1 to them.
 
 Each lane has three units:
 
@@ -484,19 +485,23 @@ Run                                            Covers
                                                under marked and headroom traffic
 ``+test=axi``                                  Access during and right after a core reset, a transfer taken just
                                                before one, AXI reset with BVALID or RVALID high, mixed colors
+``+test=axi_phase``                            Core resets that begin and end at both phases of ``aclk``, with
+                                               transfers in flight, beats offered at the first ``aclk`` edge of
+                                               the reset and a write held through initialization
 ``+test=resets``, two variants                 Each reset alone and both together at their minimum length, swept
                                                over the cycles of a transfer, from a random start state
 ``+test=fields``                               Illegal lengths and colors, field extremes, counters at 0 and full
                                                scale, XOFF hysteresis and two pauses, lossless never dropped, a
                                                burst, an idle period and a single packet, drained queues with a
                                                high average and underflows at each value of ``AVG_RESTART``
-``+test=random``, three seeds                  Random configuration, traffic, AXI operations and resets
+``+test=random``, three seeds in two runs      Random configuration, traffic, AXI operations and resets
 ``+test=scan_capture``                         Capture mode: reset synchronizer bypassed, every clock gate and the
                                                ``aclk`` gate open, traffic, AXI transfers and resets
 =============================================  ===================================================================
 
 In every run the testbench checks, on both lanes and in every cycle from the first reset edge on, that each
-response output other than ``rsp_valid`` is 0 while ``rsp_valid`` is 0.
+response output other than ``rsp_valid`` is 0 while ``rsp_valid`` is 0, and from the second cycle on that no
+``s_axi_*`` output changes at a ``clk`` edge that is not an ``aclk`` edge.
 
 A directed testbench of its own stands beside the locked one, with the same model and the same every-cycle
 comparison. It gives stimulus that the locked bench cannot take, found from mutants of the sign-off's mutant
@@ -731,9 +736,9 @@ Derivative     16      ``designs/louise_aqm_p16.json``,     ``louise_aqm_tb_conf
                        ``aqm_config_p16``
 =============  ======  ===================================  ===========================  ===================
 
-Make builds the derivative (release 3.0) by default and release 2.0 with ``CONFIG=louise_aqm``, each in its own build
-folder and with its own layout settings. Release 2.0's synthesis from the package gives 51,063 cells and 9,859.1 um2
-with the macros, the figures of run 27's step 2.
+Make builds the derivative (release 3.0.1) by default and release 2.0.1 with ``CONFIG=louise_aqm``, each in its own
+build folder and with its own layout settings. Release 2.0's synthesis from the package gives 51,063 cells and
+9,859.1 um2 with the macros, the figures of run 27's step 2.
 
 Every part that depends on the count follows it: the register file's profile pages and its refusal of a queue
 profile index of ``NUM_PROFILES`` or more, the four bits of each queue's profile index in both lanes, the lanes'
