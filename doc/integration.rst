@@ -369,78 +369,86 @@ are release 1.2's; its obstructions on M3 to M7 follow the block's new wires, an
 The new register is a spare scan flop that kept its place in its chain, so test patterns of release 1.2 shift
 through the same chains and the same order, and the captured value of that flop now holds ``AVG_RESTART``.
 
-17. The 1 GHz grade (release 2.0)
-=================================
+17. The 1 GHz grade (release 2.0.1)
+===================================
 
-Release 2.0 is release 1.2.1's function laid out again for a 1,000 MHz ``clk`` and a 2,000 ps ``aclk`` (Louise-AQM
-Specification, section 14). It is a new layout: the chip re-reads every view, which ``make views`` writes into
-``build/louise_aqm/views`` at 1,000 ps, one corner a session. The sections above give release 1.2.1's figures;
-the ones that change are below (run 28). Release 2.0 is commit f361165, released from a fresh clone in run 29 with
-run 28's layout.
+Release 2.0.1 is release 1.2.1's function laid out for a 1,000 MHz ``clk`` and a 2,000 ps ``aclk`` (Louise-AQM
+Specification, section 14), with the AXI ready gate of sections 7 and 9. It is a new layout: the chip re-reads
+every view, which ``make views`` writes into ``build/louise_aqm/views`` at 1,000 ps, one corner a session. The
+sections above give release 1.2.1's figures; the ones that change are below (Louise-AQM Runs, run 41). Release
+2.0.1 was released from a fresh clone in run 42 with run 41's layout. Release 2.0, the same grade without the ready
+gate, is a layout of its own (run 28) whose views are not those of release 2.0.1.
 
 =============================  ===============================  ===============================
-Item                           Release 1.2.1 (850 MHz)          Release 2.0 (1,000 MHz)
+Item                           Release 1.2.1 (850 MHz)          Release 2.0.1 (1,000 MHz)
 =============================  ===============================  ===============================
 Request, dequeue inputs        470 ps, 590 ps                   400 ps, 502 ps
 Response, XOFF outputs         500 ps, 640 ps                   425 ps, 544 ps
 AXI inputs and outputs         850 ps of ``aclk``               723 ps of ``aclk``
 Other inputs, outputs          590 ps, 500 ps                   502 ps, 425 ps
-clk insertion, skew at SS      222.7 ps, 25.3 ps                210.3 ps, 57.1 ps (macros counted)
-aclk insertion, skew at SS     215.9 ps, 8.0 ps                 203.4 ps, 9.9 ps
-clk insertion at TT, FF        n/a here                         156.3 ps, 126.4 ps
-Power at TT (workload)         85.1 mW                          100.0 mW
+clk insertion, skew at SS      222.7 ps, 25.3 ps                213.5 ps, 62.5 ps (macros counted)
+aclk insertion, skew at SS     215.9 ps, 8.0 ps                 206.9 ps, 7.7 ps
+clk insertion at TT, FF        n/a here                         159.0 ps, 129.2 ps
+Power at TT (workload)         85.1 mW                          99.9 mW
 IR drop, worst rail            0.92% (4 mW a macro)             1.08% (4.7 mW a macro)
-Registers, scan flops          9,552, 9,635 in 8 chains         9,552, 9,636 in 8 chains
+Registers, scan flops          9,552, 9,635 in 8 chains         9,553, 9,637 in 8 chains
 =============================  ===============================  ===============================
 
 The budgets keep the 850 MHz grade's share of the period, and count from the mean clock arrival at the registers
 as before. The outline, keep-out, reserved tracks, supply mesh and the pins' sides and layers are release 1.2's;
-the view check finds all 318 ports on the side and layer of their group, but the pins were not compared with
-release 1.2.1's one by one. The timing models are now written with ``clk`` alone, since the model writer counted
-the generated ``aclk`` from the gate's own pin and so left out the tree up to the gate: models of release 2.0's layout
-written the old way gave the AXI ready outputs up to 96 ps less clock-to-output than the flat block, and release
-1.2.1's view check had shown up to 5.1 ps there. Release 2.0's models agree with the flat block within 0.3 ps. The
-configuration register ``CONTROL`` and the response rule of release 1.2.1 are part of the RTL (section 16).
+the view check finds all 318 ports on the side and layer of their group, but the pins' places within their bands
+follow the layout and differ from release 1.2.1's and release 2.0's. The abstract's pins span y = 48.480 to
+72.480 um on the west and east edges, x = 67.200 to 95.736 um (``pfc_xoff``) and 8.352 to 148.824 um
+(``s_axi_*``) on the north edge, and x = 77.952 to 78.360 um (``clk``, ``rst_n``) and 8.352 to 148.824 um (scan)
+on the south edge. The timing models are written with ``clk`` alone, since the model writer counts the generated
+``aclk`` from the gate's own pin and so would leave out the tree up to the gate; the models agree with the flat
+block within 1.0 ps (run 41). The configuration register ``CONTROL`` and the response rule of release 1.2.1 are
+part of the RTL (section 16).
 
-The macros' clock pins lead the registers by one tree level inside the block, which gives the 57.1 ps of skew, but
+The macros' clock pins lead the registers by one tree level inside the block, which gives the 62.5 ps of skew, but
 no port path starts or ends at a macro. At its clock root the chip sees the registers behind the ports clocked
-175.9 to 203.4 ps after the ``clk`` pin at SS, 132.2 to 152.1 ps at TT and 108.6 to 124.0 ps at FF, and the
-``aclk`` gate, whose enable is ``s_axi_aclken``, at 89.1 ps at SS (Louise-AQM Specification, section 14.5). The
+179.0 to 206.9 ps after the ``clk`` pin at SS, 134.0 to 154.3 ps at TT and 109.6 to 126.4 ps at FF, and the
+``aclk`` gate, whose enable is ``s_axi_aclken``, at 92.9 ps at SS (Louise-AQM Specification, section 14.5). The
 timing views carry these arrivals in their arcs.
 
-18. The 16-profile derivative (release 3.0)
-===========================================
+18. The 16-profile derivative (release 3.0.1)
+=============================================
 
-The derivative carries all 16 profiles of the shared profile table and is otherwise release 2.0 at the ports,
+The derivative carries all 16 profiles of the shared profile table and is otherwise release 2.0.1 at the ports,
 registers, clocks, modes and budgets of section 17. ``PARAMS`` reads 16, the table's pages run from 0x2000 to
 0x27FF, and every value of a queue's four-bit profile index is legal, so no queue profile write is refused. It is
-release 3.0. Its layout is run 34's, rebuilt from the release commit to the same routed DEF (sha256
-0ef6d7e8..., Louise-AQM Runs, run 40), and the figures below are that layout's. The sign-off command passed on it
-with its release bars and its locked outline (runs 37 and 40). ``make views`` writes its views into
-``build/louise_aqm_p16/views``, one corner a session, as for release 2.0 (section 2), and ``make check-views``
-read them back (run 40).
+release 3.0.1. Its layout is run 41's, built again from the release commit to the same routed DEF (sha256
+159b6e99..., Louise-AQM Runs, run 42), and the figures below are that layout's. The sign-off command passed on it
+with its release bars and its locked outline (runs 41 and 42). ``make views`` writes its views into
+``build/louise_aqm_p16/views``, one corner a session, as for release 2.0.1 (section 2), and ``make check-views``
+read them back (run 41).
+
+Release 3.0.1 gates the AXI ready outputs with an ``aclk`` register, so that every ``s_axi_*`` output changes at
+``aclk`` edges only (sections 7 and 9). Release 3.0 did not, and a chip that applies the multipliers of section 9
+to it can read a stale ready around a core reset. Release 3.0.1 is a new layout: every view changes, and the pins
+keep their sides, layers and bands but not their places within a band (section 18.2).
 
 =============================  ===============================  ===============================
-Item                           Release 2.0                      Release 3.0 (run 34 layout)
+Item                           Release 2.0.1                    Release 3.0.1
 =============================  ===============================  ===============================
 Outline                        157.248 x 120.96 um              171.288 x 131.76 um
 Reserved M7 tracks             615                              670
-clk insertion, skew at SS      210.3 ps, 57.1 ps                265.1 ps, 64.6 ps
-aclk insertion, skew at SS     203.4 ps, 9.9 ps                 245.0 ps, 4.8 ps
-Power at TT (workload)         100.0 mW                         102.1 mW
+clk insertion, skew at SS      213.5 ps, 62.5 ps                230.7 ps, 27.5 ps
+aclk insertion, skew at SS     206.9 ps, 7.7 ps                 219.4 ps, 3.8 ps
+Power at TT (workload)         99.9 mW                          102.6 mW
 IR drop, worst rail            1.08%                            1.07%
-Registers, scan flops          9,552, 9,636 in 8 chains         12,834, 12,918 in 8 chains
-Placed cells                   57,004                           69,388
+Registers, scan flops          9,553, 9,637 in 8 chains         12,835, 12,919 in 8 chains
+Placed cells                   57,620                           67,985
 =============================  ===============================  ===============================
 
 18.1 Slot
 ---------
 
 The outline is the derivative's own at 52% utilization at RTL freeze, and is the locked outline goal of its
-limits (at most 22,569 um2). It does not fit release 2.0's slot of 168.48 x 129.6 um: it is 2.81 um wider, 2.16 um
-taller and 733 um2 larger (Louise-AQM Specification, section 15.3). The chip must give the derivative a slot of
-171.288 x 131.76 um. The keep-out stays at one third of the width and half the height, so it moves with the
-outline to x = 51.096 to 63.096 um and y = 59.88 to 71.88 um.
+limits (at most 22,569 um2). It does not fit release 2.0.1's slot of 168.48 x 129.6 um: it is 2.81 um wider,
+2.16 um taller and 733 um2 larger (Louise-AQM Specification, section 15.3). The chip must give the derivative a
+slot of 171.288 x 131.76 um. The keep-out stays at one third of the width and half the height, so it moves with
+the outline to x = 51.096 to 63.096 um and y = 59.88 to 71.88 um.
 
 18.2 Pins
 ---------
@@ -448,22 +456,22 @@ outline to x = 51.096 to 63.096 um and y = 59.88 to 71.88 um.
 The 318 signal pins keep the sides, layers and groups of section 3 and move with the outline. The lane pins lie in a
 band 24 um high at mid-height of their edge (y = 53.88 to 77.88 um), and the clock and reset pins within 6 um of
 the middle of the south edge (x = 82.644 to 88.644 um). The spans below are the extent of each group's pin shapes
-along its edge in the abstract (run 34's views); the view check found every port on the side and layer of its
+along its edge in the abstract (run 41's views); the view check found every port on the side and layer of its
 group.
 
 ==================================================  ========  ==========  =====  ===========================
 Group                                               Side      Layer       Pins   Span along the edge
 ==================================================  ========  ==========  =====  ===========================
-``a_req_*``                                         west      M4, M6      24     y = 53.888 to 77.688 um
-``a_deq_*``                                         west      M4, M6      25     y = 54.016 to 77.880 um
-``a_rsp_*``, ``a_ready``                            west      M4, M6      10     y = 55.488 to 66.552 um
-``b_req_*``                                         east      M4, M6      24     y = 55.424 to 77.856 um
-``b_deq_*``                                         east      M4, M6      25     y = 53.888 to 77.880 um
-``b_rsp_*``, ``b_ready``                            east      M4, M6      10     y = 56.160 to 66.168 um
-``pfc_xoff[63:0]``                                  north     M5          64     x = 65.472 to 99.576 um
-``s_axi_*``                                         north     M5          116    x = 8.352 to 130.104 um
-``clk``, ``rst_n``                                  south     M5          2      x = 85.344 to 88.632 um
-``scan_mode``, ``scan_en``, ``scan_in``,            south     M5          18     x = 8.352 to 80.568 um
+``a_req_*``                                         west      M4, M6      24     y = 53.952 to 77.880 um
+``a_deq_*``                                         west      M4, M6      25     y = 70.272 to 77.600 um
+``a_rsp_*``, ``a_ready``                            west      M4, M6      10     y = 53.888 to 75.672 um
+``b_req_*``                                         east      M4, M6      24     y = 53.888 to 77.880 um
+``b_deq_*``                                         east      M4, M6      25     y = 71.424 to 77.856 um
+``b_rsp_*``, ``b_ready``                            east      M4, M6      10     y = 54.144 to 75.680 um
+``pfc_xoff[63:0]``                                  north     M5          64     x = 67.392 to 99.672 um
+``s_axi_*``                                         north     M5          116    x = 8.352 to 133.560 um
+``clk``, ``rst_n``                                  south     M5          2      x = 84.768 to 84.984 um
+``scan_mode``, ``scan_en``, ``scan_in``,            south     M5          18     x = 8.352 to 100.248 um
 ``scan_out``
 ==================================================  ========  ==========  =====  ===========================
 
@@ -472,7 +480,7 @@ Group                                               Side      Layer       Pins  
 
 The M8 and M9 mesh keeps the widths, pitch and offsets of section 4 (VSS at 2.0 + 8k um, VDD at 6.0 + 8k um). On
 the larger outline it has 17 VSS and 16 VDD straps on M8, and 22 VSS and 21 VDD straps on M9; the abstract's
-supply pins equal the routed straps (view check, run 34's views).
+supply pins equal the routed straps (view check, run 41's views).
 
 18.4 Keep-out, reserved tracks and the abstract
 -----------------------------------------------
@@ -481,10 +489,10 @@ The keep-out of 12 x 12 um at x = 51.096 to 63.096 um and y = 59.88 to 71.88 um 
 via of the block on M1 to M3, as in section 5. The reserved M7 tracks are centred at x = 0.016 + 0.256k um for
 k = 0 to 669, 670 tracks over the full height. The last, at x = 171.280 um, lies 0.008 um inside the east edge, so
 a chip wire one track wide on it crosses the edge by 0.008 um; the block's obstruction of that track ends at the
-edge. The project's rule check found no block wire on any of the 670 tracks (run 34).
+edge. The project's rule check found no block wire on any of the 670 tracks (run 41).
 
-The abstract's obstructions follow the block's metal layer by layer, as in section 5: 326 rectangles on M1, 416 on
-M2, 4,133 on M3, 6,473 on M4, 7,628 on M5, 4,797 on M6 and 10,842 on M7, and none on M1 to M3 in the keep-out. The
+The abstract's obstructions follow the block's metal layer by layer, as in section 5: 513 rectangles on M1, 452 on
+M2, 4,382 on M3, 6,328 on M4, 7,682 on M5, 4,954 on M6 and 11,029 on M7, and none on M1 to M3 in the keep-out. The
 view check found that they cover every shape of the GDS on M1 to M7, that the 669 reserved tracks lying wholly
 inside the outline keep 0.032 um from every obstruction and pin, and that a parent routes a wire straight across
 the block on each of those 669 tracks with the router held to M7 and no violation. The 670th track, cut by the
@@ -494,56 +502,57 @@ east edge, is not routed by that check, since its wire would leave the block.
 -----------
 
 Insertion delay from the ``clk`` pin and skew at every corner, as late arrivals with the derates of the
-constraints (``make clock-corners``, run 34). The limits of the specification apply at SS.
+constraints (``make clock-corners``, run 41). The limits of the specification apply at SS.
 
 ======  ========  ===================  ===================  ========  ===============
 Corner  Clock     Earliest sink        Latest sink          Skew      Limits
 ======  ========  ===================  ===================  ========  ===============
-SS      ``clk``   200.4 ps             265.1 ps             64.6 ps   350 ps, 80 ps
-SS      ``aclk``  240.2 ps             245.0 ps             4.8 ps    420 ps, 80 ps
-TT      ``clk``   152.0 ps             199.2 ps             47.2 ps
-TT      ``aclk``  180.7 ps             184.7 ps             4.1 ps
-FF      ``clk``   125.1 ps             163.0 ps             37.9 ps
-FF      ``aclk``  147.4 ps             151.1 ps             3.7 ps
+SS      ``clk``   203.2 ps             230.7 ps             27.5 ps   350 ps, 80 ps
+SS      ``aclk``  215.6 ps             219.4 ps             3.8 ps    420 ps, 80 ps
+TT      ``clk``   151.6 ps             172.6 ps             21.0 ps
+TT      ``aclk``  157.2 ps             160.8 ps             3.6 ps
+FF      ``clk``   122.1 ps             141.3 ps             19.2 ps
+FF      ``aclk``  125.3 ps             128.9 ps             3.6 ps
 ======  ========  ===================  ===================  ========  ===============
 
-The earliest ``clk`` sinks are the macros' clock pins, one tree level ahead of the registers. At its clock root the
-chip sees the registers behind the ports and the ``aclk`` gate clocked as below (``make clock-sinks``, run 34);
-the mean arrival at the block's registers, from which the port budgets count, is the sign-off command's (run 34).
+The macros' clock pins hang one tree level ahead of the registers, at the fourth level against the fifth, and are
+the earliest ``clk`` sinks at SS and TT. At its clock root the chip sees the registers behind the ports and the
+``aclk`` gate clocked as below (``make clock-sinks``, run 41); the mean arrival at the block's registers, from
+which the port budgets count, is the sign-off command's (run 41).
 
 ======  ============================  ============================  ================  =================
 Corner  Registers behind inputs       Registers behind outputs      ``aclk`` gate     Mean, clk / aclk
-        (183)                         (131)
+        (184)                         (131)
 ======  ============================  ============================  ================  =================
-SS      232.1 to 245.7 ps             232.3 to 245.0 ps             136.9 ps          226.5 / 225.1 ps
-TT      176.9 to 189.8 ps             176.6 to 187.7 ps             105.9 ps          172.5 / 170.3 ps
-FF      146.8 to 159.2 ps             145.5 to 156.2 ps             89.0 ps           142.5 / 139.8 ps
+SS      208.5 to 224.4 ps             210.1 to 229.1 ps             109.4 ps          203.4 / 201.9 ps
+TT      155.6 to 167.8 ps             157.0 to 170.7 ps             80.7 ps           150.9 / 148.2 ps
+FF      125.4 to 137.5 ps             125.3 to 139.4 ps             65.6 ps           122.8 / 119.0 ps
 ======  ============================  ============================  ================  =================
 
 The ``aclk`` gate's enable is ``s_axi_aclken``, a single-cycle path on ``clk`` (section 6). Its setup slack at SS
-is the block's worst, +15.2 ps (run 34). The timing views carry these arrivals in their arcs.
+is the block's worst, +6.4 ps (run 41). The timing views carry these arrivals in their arcs.
 
 18.6 Port budgets
 -----------------
 
-The port budgets are release 2.0's (section 17) and count from the mean clock arrival above: requests 400 ps and
+The port budgets are release 2.0.1's (section 17) and count from the mean clock arrival above: requests 400 ps and
 dequeue updates 502 ps in, responses and ready 425 ps and ``pfc_xoff`` 544 ps out, the AXI ports 723 ps of ``aclk``
 and ``s_axi_aclken`` 723 ps on ``clk``, other inputs 502 ps and outputs 425 ps, and 4 ns on every port in shift
 mode at 10 ns. The driver and load are those of section 8 (``BUFx4_ASAP7_75t_R``, 10 fF). The sign-off command's
-slack check, which times the port paths against these budgets in both modes at every corner, passed (run 34).
+slack check, which times the port paths against these budgets in both modes at every corner, passed (run 41).
 
 18.7 Power and drop
 -------------------
 
-The workload run gave 102.1 mW at TT, with 1.23 mW of leakage. The figure includes 81.7 mW for the macros, from
+The workload run gave 102.6 mW at TT, with 1.25 mW of leakage. The figure includes 81.7 mW for the macros, from
 their planning power of 4.7 mW each and their Liberty view. The static drop is 1.07% on the worst rail against the
-limit of 2% (run 34). Both rest on the macros' planning power and typical view (section 2).
+limit of 2% (run 41). Both rest on the macros' planning power and typical view (section 2).
 
 18.8 Timing models against the flat block
 -----------------------------------------
 
 The view check compared each port group's setup and hold (inputs) and clock-to-output (outputs) in the timing model
-with the flat block's own timing at each corner, within a tolerance of 10 ps (run 34's views). The largest
-difference is 1.0 ps, at ``rst_n``; the lane, AXI, XOFF and scan groups differ by 0.7 ps or less. Timing through
-the macros is an estimate at every corner, in the models as in the sign-off (section 2). As for release 2.0, the
-models are written with ``clk`` alone, and shift mode has no model.
+with the flat block's own timing at each corner, within a tolerance of 10 ps (run 41's views). The largest
+difference is 1.0 ps, at ``rst_n`` and at the scan inputs; the lane, AXI and XOFF groups differ by 0.9 ps or less.
+Timing through the macros is an estimate at every corner, in the models as in the sign-off (section 2). As for
+release 2.0.1, the models are written with ``clk`` alone, and shift mode has no model.
