@@ -16,7 +16,9 @@ markers. Runs 08 to 12 share one layout: run 10's figures are the flow's own, an
 the sign-off command's. Runs 15 to 17 share release 1.1's layout, runs 18, 20 and 22 share release 1.2's, and runs 28 to 30 and 32 share release 2.0's (run 32 rebuilt it with an equal DEF). Runs 33 and 34 are the
 16-profile derivative: run 33's figures are its global route's, from the flow, and run 34 routed the same
 placement, with the sign-off command's figures. Runs 37, 38 and 40 share run 34's layout (run 40, release 3.0,
-rebuilt it with an equal DEF), and run 39 changed CI alone. Run 23's figures are the metal-only stage's own, run 24's release 1.2.1's at sign-off. Runs 07 and 19 changed the testbench alone, and run 31 added a directed testbench beside it. Run 13 counts the synthesized netlist, and its area is that of the standard
+rebuilt it with an equal DEF), and run 39 changed CI alone. Runs 41 and 42 laid out and released both
+configurations with the AXI ready gate; their rows give the derivative's figures, and their records give release
+2.0.1's beside them. Run 23's figures are the metal-only stage's own, run 24's release 1.2.1's at sign-off. Runs 07 and 19 changed the testbench alone, and run 31 added a directed testbench beside it. Run 13 counts the synthesized netlist, and its area is that of the standard
 cells. The Cells column counts the layout's instances without fill, taps and macros included.
 
 =====  ========  ==================  ===========  ========  ========  ========  ========  =====  ===========  ======================
@@ -62,4 +64,6 @@ Run    Commit    Stage reached       Cells        WNS ps    TNS ps    Hold ps   
 38     82bc68b   DRC, 17 draws       72,698       n/a       n/a       n/a       n/a       0      22,569 die   38-drc-windows-p16.rst
 39     aac61be   CI side by side     n/a          n/a       n/a       n/a       n/a       n/a    n/a          39-ci-side-by-side.rst
 40     82bc68b   release 3.0         72,698       +15.2     0         +7.1 FF   42 edges  0      22,569 die   40-release-3.0.rst
+41     0d00de6   sign-off, both      71,295       +6.4      0         +8.4 FF   11 edges  0      22,569 die   41-axi-ready-gate.rst
+42     b8a99e2   release, both       71,295       +6.4      0         +8.4 FF   11 edges  0      22,569 die   42-release-3.0.1.rst
 =====  ========  ==================  ===========  ========  ========  ========  ========  =====  ===========  ======================
