@@ -134,22 +134,24 @@ Open items and known weaknesses of both releases:
   `--seed 3` #11 at eight, each proved to change no output on its unit by `make mutant-proof` (runs 31 and 35);
   their patches still apply to the present RTL, but the proofs were not run again.
 - The ready gate samples the busy state that the synchronizer's second stage drives, so the AXI ready outputs fall
-  one `aclk` edge after the lanes' ready when a core reset begins between two `aclk` edges, and a beat taken at that
-  edge executes inside the reset and is answered SLVERR (Louise-AQM Interface, section 4.1).
+  after the first `aclk` edge of a core reset, one or two `clk` cycles after the lanes' ready, and a beat can be
+  taken at that edge; a transfer issued there executes inside the reset and is answered SLVERR (Louise-AQM
+  Interface, section 4.1).
 - The bench's `core_reset` run pulses `rst_n` for one cycle and waits for the lanes' ready at once, as the
   `config` run did before run 41; it passes because no AXI transfer is presented in those cycles, not because it
   waits for the reset to take hold.
 - The second round of the merged random run follows seed 1's round, so it is not the seed-2 run of earlier
   releases cycle for cycle.
-- The worst setup path is `s_axi_aclken` into the `aclk` gate at +6.4 ps in release 3.0.1 (+16.2 ps in release 2.0.1), since
-  the gate stays near the clock root while the enable's budget counts from the mean arrival at the registers.
+- The worst setup path is `s_axi_aclken` into the `aclk` gate at +6.4 ps in release 3.0.1 (+16.2 ps in release
+  2.0.1), since the gate stays near the clock root while the enable's budget counts from the mean arrival at the
+  registers.
 - The `clk` skew of release 2.0.1, 62.5 ps at SS, is the macros' clock pins, one tree level ahead of their
   registers by design (specification, section 14.5); the plan cuts that lead if skew passes 70 ps. A parent sees
   only the port registers' arrivals, 179.0 to 206.9 ps at SS.
 - The chip must give release 3.0.1 a slot of 171.288 x 131.76 um, 2.81 um wider and 2.16 um taller than release
   2.0.1's (integration notes, section 18.1). This is the outline that its locked goal holds.
-- The twelve testbench runs take 18.5 s at 16 profiles with nothing beside them against the 40 s that the sign-off allows (run 42); a slower
-  host leaves less room.
+- The twelve testbench runs take 18.5 s at 16 profiles with nothing beside them, against the 40 s that the sign-off
+  allows (run 42); a slower host leaves less room.
 - The metal-only flow (eco/eco.mk) is set up on release 2.0.1's configuration alone and fails under release 3.0.1's;
   a metal-only change of release 3.0.1 needs its own patch folder and faults first.
 - The view check routes a parent's wire on 669 of the 670 reserved M7 tracks of release 3.0.1; the 670th, at
