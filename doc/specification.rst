@@ -200,8 +200,8 @@ slave running. Both lanes then write zeros to their memories for 128 cycles and 
 its ready outputs with a register on ``aclk`` that samples whether both lanes are ready, so they change at ``aclk``
 edges only, and a transfer that executes while the core reset or this initialization lasts ends with SLVERR
 without writing (Louise-AQM Interface, section 4.1). The gate samples the busy state that the second stage of the
-synchronizer drives, since the first stage feeds nothing but the second, so the ready outputs fall up to one
-``aclk`` edge after the lanes' ready.
+synchronizer drives, since the first stage feeds nothing but the second, so the ready outputs fall after the first
+``aclk`` edge of the reset rather than with the lanes' ready.
 
 The minimum length of ``rst_n`` is three ``clk`` cycles. A low pulse of three cycles spans at least two edges that
 sample it cleanly, which hold the second stage at 0 for two cycles and so give two reset edges. These clear every
